@@ -19,7 +19,7 @@ synth_run = env DESIGN=$(1) RTL_LIST=$(2) SDC_FILE=$(3) RESULTS_DIR=$(4) BLOCK_L
 # Place and route
 # ----------------------------------------------------------------------------
 # $(call pnr_run,SCRIPT,RESULTS_DIR,LOG[,EXTRA_ENV])
-pnr_run = env RESULTS_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(4) \
+pnr_run = env RESULTS_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=tools/pnr_hooks.tcl $(4) \
             $(PNR) -threads $(THREADS) -no_splash -exit -log $(3) $(1)
 
 # Database suffix of the place-and-route tool's own format
