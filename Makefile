@@ -37,7 +37,7 @@ check-withdrawn:
 # sources below; package first, then wrappers, then the level's own units.
 # A stage runs again only when the content of an input has changed.
 COMMON_RTL := rtl/common/tfm_pkg.sv $(filter-out rtl/common/tfm_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
-TECH_FILES := flow/technology.tcl $(PLATFORM_STAMP)
+TECH_FILES := flow/technology.tcl tools/pnr_hooks.tcl $(PLATFORM_STAMP)
 
 # $(call rtl_list,FILE,SOURCES)
 rtl_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1).new && \
@@ -86,10 +86,10 @@ $(SLICE_DIR)/views/views.sdc: $(SLICE_SDC)
 	mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@.new && mv $@.new $@
 
-views-slice: place-slice $(SLICE_DIR)/views/views.sdc
+views-slice: gds-slice $(SLICE_DIR)/views/views.sdc
 	$(foreach corner,$(CORNERS),\
 	  $(STAGE) $(SLICE_DIR)/views/$(corner).stamp \
-	    --in $(SLICE_DIR)/place.$(PNR_DB) $(SLICE_DIR)/views/views.sdc flow/slice/views.tcl $(TECH_FILES) \
+	    --in $(SLICE_DIR)/final.$(PNR_DB) $(SLICE_DIR)/final.spef $(SLICE_DIR)/views/views.sdc flow/slice/views.tcl $(TECH_FILES) \
 	    --out $(SLICE_DIR)/views/tfm_slice.$(corner).lib $(SLICE_DIR)/views/tfm_slice.lef \
 	    -- $(call pnr_run,flow/slice/views.tcl,$(SLICE_DIR),$(SLICE_DIR)/views/$(corner).log,CORNER=$(corner)) &&) true
 
@@ -120,8 +120,9 @@ eco-slice: route-slice
 
 gds-slice: eco-slice
 	$(STAGE) $(SLICE_DIR)/final.stamp \
-	  --in $(SLICE_DIR)/eco.$(PNR_DB) flow/slice/final.tcl $(TECH_FILES) \
+	  --in $(SLICE_DIR)/eco.$(PNR_DB) flow/slice/final.tcl $(SLICE_SDC) $(TECH_FILES) \
 	  --out $(SLICE_DIR)/final.def $(SLICE_DIR)/final.$(PNR_DB) $(SLICE_DIR)/final.v \
+	        $(SLICE_DIR)/final.spef $(SLICE_DIR)/final.sdc \
 	  -- $(call pnr_run,flow/slice/final.tcl,$(SLICE_DIR),$(SLICE_DIR)/final.log)
 	$(STAGE) $(SLICE_DIR)/gds.stamp \
 	  --in $(SLICE_DIR)/final.def flow/slice/merge_gds.py $(TECH_FILES) \
@@ -135,7 +136,7 @@ gds-slice: eco-slice
 	$(PYTHON) flow/check_flow.py --level slice --routed \
 	  --report $(SLICE_DIR)/cts.rpt --report $(SLICE_DIR)/route.rpt --report $(SLICE_DIR)/eco.rpt
 
-# Placed slice views for the top: abstract and one Liberty file a corner
+# Routed slice views for the top: abstract and one Liberty file a corner
 SLICE_LEF   := $(SLICE_DIR)/views/tfm_slice.lef
 SLICE_LIBS  := $(foreach corner,$(CORNERS),$(SLICE_DIR)/views/tfm_slice.$(corner).lib)
 

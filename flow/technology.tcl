@@ -3,6 +3,12 @@
 # ============================================================================
 
 set platform_dir $::env(PLATFORM_DIR)
+
+# Steps for which the router has its own commands. Pictures are drawn
+# without them.
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
 set lib_dir      $platform_dir/lib/NLDM
 
 # ----------------------------------------------------------------------------

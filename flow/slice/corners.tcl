@@ -153,7 +153,7 @@ proc write_route_figures {report drc_file congestion_file} {
   }
   puts $report [format "router_violations       %d" [count_markers $drc_file]]
   puts $report [format "unrouted_nets           %d" $unrouted]
-  puts $report [format "wiring_faults           %d" [check_wiring]]
+  puts $report [format "wiring_faults           %d" [hook_wiring_faults]]
   if {$congestion_file ne ""} {
     puts $report [format "overflow_gcells         %d" [count_markers $congestion_file]]
   }

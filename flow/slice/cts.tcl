@@ -68,8 +68,7 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off $clock_net"
 # ----------------------------------------------------------------------------
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set max_skew     25
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L \
-                     -max_skew $max_skew -apply_ndr none
+hook_clock_tree $tree_buffers BUFx12_ASAP7_75t_L $max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -19,7 +19,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M5 -clock M2-M5
 
 set rc_rules $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rc_rules
+hook_extract $rc_rules
 
 # ----------------------------------------------------------------------------
 # Repair rounds
@@ -36,9 +36,7 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_befo
 set rounds 0
 if {$setup_before < 0 || $hold_before < $hold_floor} {
   remove_fillers
-  repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin [expr {$hold_floor + 1}] \
-                       -extract_args [list -ext_model_file $rc_rules] \
-                       -route_args [list -output_drc $results/eco_drc.rpt] -skip_antennas
+  hook_routed_repair 3 0 [expr {$hold_floor + 1}] $rc_rules $results/eco_drc.rpt
   filler_placement [slice_fillers]
   global_connect
   check_placement -verbose
@@ -53,8 +51,8 @@ write_db $results/eco.odb
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-detailed_route -check_only -output_drc $results/eco_drc.rpt
-extract_parasitics -for_timing -ext_model_file $rc_rules
+hook_check_routes $results/eco_drc.rpt
+hook_extract $rc_rules
 report_checks -path_delay max -digits 1 -fields {slew cap fanout}
 report_checks -path_delay min -digits 1 -fields {slew cap fanout}
 

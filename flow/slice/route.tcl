@@ -61,8 +61,10 @@ foreach corner {SS FF} {
 puts "route: global WNS SS [dict get $global_figures SS max] FF hold [dict get $global_figures FF min]"
 
 # Detailed routing starts only near closure, since each later repair costs
-# another detailed route of the whole slice.
-set global_setup_floor -7.0
+# another detailed route of the whole slice. Routed trials ended 3 to 6 ps
+# above their global-route slack, and the ECO stage repairs the rest, so 2%
+# of the period may still be missing here.
+set global_setup_floor -15.0
 if {[dict get $global_figures SS max] < $global_setup_floor} {
   set report [open $results/route.rpt w]
   puts $report [format "global_wns_ss_ps        %.1f" [dict get $global_figures SS max]]
@@ -90,7 +92,7 @@ write_db $results/route.odb
 # ----------------------------------------------------------------------------
 # Reports on extracted wires
 # ----------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+hook_extract $platform_dir/rcx_patterns.rules
 report_checks -path_delay max -digits 1 -fields {slew cap fanout}
 report_checks -path_delay min -digits 1 -fields {slew cap fanout}
 
