@@ -1,12 +1,25 @@
 # ============================================================================
-# final.tcl  Slice final database, DEF and netlist
+# final.tcl  Slice final database, netlist, parasitics and constraints
 # ============================================================================
 
 source flow/technology.tcl
 set results $::env(RESULTS_DIR)
 
+foreach lib [concat [cell_libs TT] $macro_libs] {
+  read_liberty $lib
+}
 read_db $results/eco.odb
+read_sdc constraints/tfm_slice.func.sdc
+set_propagated_clock [all_clocks]
 
 write_def $results/final.def
 write_db $results/final.odb
 write_verilog $results/final.v
+
+# ----------------------------------------------------------------------------
+# Parasitics and constraints for the hand-off
+# ----------------------------------------------------------------------------
+# One extraction serves every corner: the rules have a single process model.
+hook_extract $platform_dir/rcx_patterns.rules
+write_spef $results/final.spef
+write_sdc $results/final.sdc

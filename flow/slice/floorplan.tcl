@@ -24,13 +24,14 @@ set dbu   [$block getDefUnits]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The height holds four 42 um macros and a 13.44 um routing gap in each macro
-# column. It is 672 rows, and a multiple of 8.64 um, so that rows (0.27) and
-# the top's M6 tracks (0.064) repeat alike in every slice. The width follows
-# the synthesized area at 62% utilisation, on a 1.728 um step that suits the
-# sites (0.054) and the M5 and M7 tracks (0.048, 0.064).
+# The height holds four 42 um macros, two 0.288 um pin clearances and a
+# routing gap of 17.184 um in each macro column, in 688 rows. A gap of 13.44 um
+# overflowed global routing (about 430 nets cross each gap against 323
+# tracks); 17.76 um routed. The width follows the synthesized area at 62%
+# utilisation, on a 1.728 um step that suits the sites (0.054) and the M5 and
+# M7 tracks (0.048, 0.064).
 set start_utilisation 0.62
-set core_height       181.44
+set core_height       185.76
 set width_step        1.728
 
 set cell_area  0.0
@@ -68,11 +69,13 @@ set column_grid   0.432
 set lane_share    0.25
 
 # Macro y on the 0.048 M4 pitch keeps every pin on a track. Slots 0 and 1 sit
-# below the routing gap, 2 and 3 above it.
-set slot_y [list 0.0 $macro_height \
-                 [expr {$core_height - 2 * $macro_height}] \
+# below the routing gap, 2 and 3 above it. Abutted macros left their end pins
+# no room for a legal M4 wire, so a stacked pair stands 0.288 um apart.
+set pin_clearance 0.288
+set slot_y [list 0.0 [expr {$macro_height + $pin_clearance}] \
+                 [expr {$core_height - 2 * $macro_height - $pin_clearance}] \
                  [expr {$core_height - $macro_height}]]
-set gap_low  [expr {2 * $macro_height}]
+set gap_low  [expr {[lindex $slot_y 1] + $macro_height}]
 set gap_high [lindex $slot_y 2]
 
 proc snap {value grid} {
@@ -92,20 +95,20 @@ set column_x(6) [expr {$column_x(7) - $bank_width}]
 set column_x(5) [snap [expr {$column_x(6) - $stack_width - $column_grid / 2}] $column_grid]
 
 # Buffer halves and layers, by column, slot and orientation. The A-scan
-# macros serve only column 4, and their pins face the lanes, so they take
-# the slots beside the routing gap through which their words cross.
+# macros serve only column 4, so their pins face it, and the state halves of
+# columns 3 and 6 face the lanes.
 set bank_plan {
   u_table0_lo   1 0 MY
   u_table1_lo   1 1 MY
   u_table2_lo   1 2 MY
   u_state_c_lo  1 3 MY
-  u_state_a_lo  3 0 R0
-  u_ascan0      3 1 R0
-  u_ascan1      3 2 R0
+  u_ascan0      3 0 MY
+  u_ascan1      3 1 MY
+  u_state_a_lo  3 2 R0
   u_state_b_lo  3 3 R0
-  u_state_a_hi  6 0 MY
-  u_ascan2      6 1 MY
-  u_ascan3      6 2 MY
+  u_ascan2      6 0 R0
+  u_ascan3      6 1 R0
+  u_state_a_hi  6 2 MY
   u_state_b_hi  6 3 MY
   u_table0_hi   8 0 R0
   u_table1_hi   8 1 R0
