@@ -1,0 +1,94 @@
+# ============================================================================
+# checks.mk  Project checks over both levels, and their tests
+# ============================================================================
+
+CHECKS_DIR ?= $(BUILD)/checks
+
+# ----------------------------------------------------------------------------
+# Routed views of each level
+# ----------------------------------------------------------------------------
+# In a parasitics name, % stands for the corner (SS, FF, TT). A name
+# without it serves every corner, as the flow's single extraction does.
+SLICE_FINAL_DB      ?= $(SLICE_DIR)/final.$(PNR_DB)
+SLICE_FINAL_DEF     ?= $(SLICE_DIR)/final.def
+SLICE_FINAL_NETLIST ?= $(SLICE_DIR)/final.v
+SLICE_FINAL_SPEF    ?= $(SLICE_DIR)/final.spef
+TOP_FINAL_DEF       ?= $(TOP_DIR)/final.def
+TOP_FINAL_NETLIST   ?= $(TOP_DIR)/final.v
+TOP_FINAL_SPEF      ?= $(TOP_DIR)/final.spef
+
+SLICE_SIGNOFF_REPORT ?= $(BUILD)/signoff/tfm_slice/report.json
+TOP_SIGNOFF_REPORT   ?= $(BUILD)/signoff/tfm_top/report.json
+
+FLAT_MODES := func shift
+FLAT_VIEWS  = TOP_NETLIST=$(TOP_FINAL_NETLIST) SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
+              TOP_SPEF=$(TOP_FINAL_SPEF) SLICE_SPEF=$(SLICE_FINAL_SPEF)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# Every mode is timed, and the target fails if any of them does.
+check-flat-timing:
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	for mode in $(FLAT_MODES); do \
+	  $(call pnr_run,flow/flat_timing.tcl,$(CHECKS_DIR),$(CHECKS_DIR)/flat_timing.$$mode.log,\
+	    MODE=$$mode $(FLAT_VIEWS)) || status=1; \
+	done; \
+	exit $$status
+
+check-slvt-share:
+	$(PYTHON) flow/slvt_share.py --top-def $(TOP_FINAL_DEF) --slice-def $(SLICE_FINAL_DEF) \
+	  --report $(CHECKS_DIR)/slvt_share.rpt
+
+check-ir-split:
+	$(PYTHON) flow/ir_split.py --slice-report $(SLICE_SIGNOFF_REPORT) --top-report $(TOP_SIGNOFF_REPORT) \
+	  --report $(CHECKS_DIR)/ir_split.rpt
+
+check-clocks:
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	$(call pnr_run,flow/clock_report.tcl,$(CHECKS_DIR),$(CHECKS_DIR)/clock_report.slice.log,\
+	  LEVEL=slice SLICE_DB=$(SLICE_FINAL_DB) SLICE_SPEF=$(SLICE_FINAL_SPEF)) || status=1; \
+	$(call pnr_run,flow/clock_report.tcl,$(CHECKS_DIR),$(CHECKS_DIR)/clock_report.top.log,\
+	  LEVEL=top $(FLAT_VIEWS)) || status=1; \
+	exit $$status
+
+check-levels: check-flat-timing check-slvt-share check-ir-split check-clocks
+
+.PHONY: check-flat-timing check-slvt-share check-ir-split check-clocks check-levels
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+# Each check must refuse a bad input with exit 1 and the expected words. The
+# place-and-route checks get an empty parasitics file and netlists that do
+# not exist, so they fail before any design is read.
+CHECKS_TEST := $(CHECKS_DIR)/test
+BAD_VIEWS   := TOP_NETLIST=$(CHECKS_TEST)/none.v SLICE_NETLIST=$(CHECKS_TEST)/none.v \
+               TOP_SPEF=$(CHECKS_TEST)/empty.spef SLICE_SPEF=$(CHECKS_TEST)/empty.spef
+
+# $(call expect_failure,NAME,WORDS,COMMAND)
+expect_failure = { $(3); } > $(CHECKS_TEST)/$(1).log 2>&1; \
+                 status=$$?; \
+                 if [ $$status -eq 1 ] && grep -q '$(2)' $(CHECKS_TEST)/$(1).log; then \
+                   echo "PASS $(1) refused its bad input"; \
+                 else \
+                   echo "FAIL $(1) (exit $$status)"; cat $(CHECKS_TEST)/$(1).log; exit 1; \
+                 fi
+
+test-level-checks:
+	rm -rf $(CHECKS_TEST)
+	mkdir -p $(CHECKS_TEST)
+	touch $(CHECKS_TEST)/empty.spef
+	$(PYTHON) flow/slvt_share.py --self-test
+	$(PYTHON) flow/ir_split.py --self-test
+	@$(call expect_failure,flat_timing,missing or empty input,\
+	  $(call pnr_run,flow/flat_timing.tcl,$(CHECKS_TEST),$(CHECKS_TEST)/flat_timing.pnr.log,MODE=func $(BAD_VIEWS)))
+	@$(call expect_failure,clock_report_slice,missing or empty input,\
+	  $(call pnr_run,flow/clock_report.tcl,$(CHECKS_TEST),$(CHECKS_TEST)/clock_report.pnr.log,\
+	    LEVEL=slice SLICE_DB=$(CHECKS_TEST)/none.$(PNR_DB) SLICE_SPEF=$(CHECKS_TEST)/empty.spef))
+	@$(call expect_failure,clock_report_top,missing or empty input,\
+	  $(call pnr_run,flow/clock_report.tcl,$(CHECKS_TEST),$(CHECKS_TEST)/clock_report.pnr.log,LEVEL=top $(BAD_VIEWS)))
+
+.PHONY: test-level-checks
