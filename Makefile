@@ -72,7 +72,7 @@ floorplan-slice: synth-slice
 
 place-slice: floorplan-slice
 	$(STAGE) $(SLICE_DIR)/place.stamp \
-	  --in $(SLICE_DIR)/floorplan.$(PNR_DB) $(SLICE_SDC) flow/slice/place.tcl $(TECH_FILES) \
+	  --in $(SLICE_DIR)/floorplan.$(PNR_DB) $(SLICE_SDC) flow/slice/place.tcl flow/scan_stitch.tcl $(TECH_FILES) \
 	  --out $(SLICE_DIR)/place.def $(SLICE_DIR)/place.$(PNR_DB) \
 	  -- $(call pnr_run,flow/slice/place.tcl,$(SLICE_DIR),$(SLICE_DIR)/place.log)
 	$(STAGE) $(SLICE_DIR)/place_picture.stamp \
@@ -165,6 +165,8 @@ test-flow: platform
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 include flow/ci.mk
+include flow/scan.mk
+include flow/checks.mk
 
 # ----------------------------------------------------------------------------
 # Placed netlists and equivalence

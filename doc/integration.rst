@@ -93,7 +93,9 @@ each other one), and the cell power follows from the workload run's activity.
 
 Scan is mux-D, with ``scan_en`` shared by every chain. Each chain holds at most 1,000 flops of one clock
 domain, and ``SCAN_CHAINS_TOP`` chains run from ``scan_in`` to ``scan_out``, each bit its own chain. The
-count is planned at 104 (8 chains of the top and 12 of each slice) and is fixed by the first synthesis.
+count is 105. Ports 0 to 95 carry the 12 chains of each slice (slice s on ports 12s to 12s + 11), and ports
+96 to 104 carry the top's own chains, 6 of ``core_clk``, 1 of ``fabric_clk`` and 2 of ``pass_clk``. Every
+chain inverts the data once per flop, so a chain of odd length returns it inverted.
 Shift runs at 100 MHz with 3.0 ns of input and output delay. The macros are not on the chains, and the block
 has no memory BIST.
 

@@ -728,12 +728,28 @@ chains by location after the first global placement. The chains follow the rules
 - Shift runs at 100 MHz with ``scan_en`` = 1, which also opens every clock gate.
 - ``scan_en`` gets its own buffer tree.
 
-The RTL ties every ``scan_out`` to 0 and the flow connects the chains. The number of chains of a domain is
-its flop count divided by 1,000, rounded up, and is set from the first synthesis. A slice has
-``SCAN_CHAINS`` chains (planned 12). Every slice chain is brought out to its own top-level scan input and
-output, because the length limit leaves no room to join it to another chain. The top's own chains are
-planned at 8, split by domain, so ``SCAN_CHAINS_TOP`` is planned at 8 + 8 x 12 = 104. The macros are not on
-the scan chains, and the design has no memory BIST.
+The RTL ties the ``scan_out`` of each level's own chains to 0 and the flow connects the chains. The number
+of chains of a domain is its flop count divided by 1,000, rounded up, and is set from the first synthesis.
+A slice has ``SCAN_CHAINS`` chains (12). Its 8,692 flops would need only 9, and the flow spreads them over
+all 12, at 724 or 725 flops a chain. Every slice chain is brought out to its own top-level scan input and output, because the length
+limit leaves no room to join it to another chain. The top's own 7,179 flops give 6 chains of ``core_clk``
+(5,847 flops), 1 of ``fabric_clk`` (302) and 2 of ``pass_clk`` (1,030), so ``SCAN_CHAINS_TOP`` is
+8 x 12 + 9 = 105. The macros are not on the scan chains, and the design has no memory BIST.
+
+The top's scan ports are shared out as listed below. Port k carries one chain from ``scan_in[k]`` to
+``scan_out[k]``.
+
+============  ==========================================================
+Ports         Chain
+============  ==========================================================
+0 to 95       chain j of slice s on port 12s + j
+96 to 101     the top's ``core_clk`` flops
+102           the top's ``fabric_clk`` flops
+103 and 104   the top's ``pass_clk`` flops
+============  ==========================================================
+
+A chain of L flops returns each bit L shift cycles after it entered, inverted when L is odd, because the
+ASAP7 scan flop has only an inverting output.
 
 12 Verification plan
 ====================

@@ -28,6 +28,9 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 set place_density 0.72
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
+# Chains by location, on the first global placement
+source flow/scan_stitch.tcl
+
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------

@@ -202,7 +202,8 @@ foreach {west east} $pass_pairs {
 # The A-scan and image streams enter the margins on M4, centred on the
 # channel where their units sit. The host pins come down the middle gap from
 # the north edge, and the clock, reset and scan pins up it from the south
-# edge.
+# edge. The 214 south pins need every track of the gap on M5 and M7, so pins
+# stand one track apart.
 set channel_middle  [expr {$slice_height + $channel / 2}]
 set stream_low      [um [expr {$channel_middle - round(80.0 * $dbu)}]]
 set stream_high     [um [expr {$channel_middle + round(80.0 * $dbu)}]]
@@ -219,7 +220,7 @@ set_io_pin_constraint -pin_names pass_clk      -region left:$stream_low-$stream_
 set_io_pin_constraint -pin_names $east_stream  -region right:$stream_low-$stream_high
 set_io_pin_constraint -pin_names $north_host   -region top:$middle_gap_low-$middle_gap_high
 set_io_pin_constraint -pin_names $south_common -region bottom:$middle_gap_low-$middle_gap_high
-place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
 
 # ----------------------------------------------------------------------------
 # Scan flops

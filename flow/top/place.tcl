@@ -318,6 +318,9 @@ dict for {place plan} $places {
 # density only shapes the clusters inside the fences and at the slice pins.
 global_placement -timing_driven -routability_driven -density 0.6
 
+# Chains by location, on the first global placement
+source flow/scan_stitch.tcl
+
 # Fences keep out every other cell, so the port buffers and repeaters added
 # below could not stand beside their drivers. Once the units have their
 # places, the fences are lifted and the pass-through registers released.

@@ -14,8 +14,14 @@ package tfm_pkg;
   localparam int MAX_ROWS       = 512;
 
   // Scan chains
+  // The top's own chains hold at most 1,000 flops of one domain each, from
+  // the first synthesis: 5,847 core_clk, 302 fabric_clk and 1,030 pass_clk.
   localparam int SLICE_CHAINS   = 12;
-  localparam int TOP_CHAINS     = 8;
+  localparam int CORE_CHAINS    = 6;
+  localparam int FABRIC_CHAINS  = 1;
+  localparam int PASS_CHAINS    = 2;
+  localparam int OWN_CHAINS     = CORE_CHAINS + FABRIC_CHAINS + PASS_CHAINS;
+  localparam int TOP_CHAINS     = SLICES * SLICE_CHAINS + OWN_CHAINS;
 
   // Configuration bus selects
   localparam logic [1:0] CFG_SETUP   = 2'd0;

@@ -61,7 +61,15 @@ module tfm_top #(
   localparam int STALL_PIXELS  = 4;
   localparam int STALL_LEVEL   = IMAGE_DEPTH - ROW_LATENCY - STALL_LATENCY - STALL_PIXELS;
 
-  assign scan_out = '0;
+  // --------------------------------------------------------------------------
+  // Scan
+  // --------------------------------------------------------------------------
+  // Slice s has ports 12s to 12s + 11. The top's own chains take the ports
+  // above, and the flow stitches them to their flops.
+  localparam int SLICE_CHAINS = tfm_pkg::SLICE_CHAINS;
+  localparam int SLICE_SCAN   = tfm_pkg::SLICES * SLICE_CHAINS;
+
+  assign scan_out[SCAN_CHAINS_TOP-1:SLICE_SCAN] = '0;
 
   // --------------------------------------------------------------------------
   // Signals
@@ -394,8 +402,8 @@ module tfm_top #(
     .core_clk        (core_clk),
     .core_rst_n      (slice_rst_n[0]),
     .scan_en         (scan_en),
-    .scan_in         ('0),
-    .scan_out        (),
+    .scan_in         (scan_in[0 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out        (scan_out[0 * SLICE_CHAINS +: SLICE_CHAINS]),
     .ascan_valid     (slice_ascan_valid[0]),
     .ascan_data      (slice_ascan_data[31:0]),
     .ctl_start       (slice_ctl_start[0]),
@@ -420,8 +428,8 @@ module tfm_top #(
     .core_clk        (core_clk),
     .core_rst_n      (slice_rst_n[1]),
     .scan_en         (scan_en),
-    .scan_in         ('0),
-    .scan_out        (),
+    .scan_in         (scan_in[1 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out        (scan_out[1 * SLICE_CHAINS +: SLICE_CHAINS]),
     .ascan_valid     (slice_ascan_valid[1]),
     .ascan_data      (slice_ascan_data[63:32]),
     .ctl_start       (slice_ctl_start[1]),
@@ -446,8 +454,8 @@ module tfm_top #(
     .core_clk        (core_clk),
     .core_rst_n      (slice_rst_n[2]),
     .scan_en         (scan_en),
-    .scan_in         ('0),
-    .scan_out        (),
+    .scan_in         (scan_in[2 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out        (scan_out[2 * SLICE_CHAINS +: SLICE_CHAINS]),
     .ascan_valid     (slice_ascan_valid[2]),
     .ascan_data      (slice_ascan_data[95:64]),
     .ctl_start       (slice_ctl_start[2]),
@@ -472,8 +480,8 @@ module tfm_top #(
     .core_clk        (core_clk),
     .core_rst_n      (slice_rst_n[3]),
     .scan_en         (scan_en),
-    .scan_in         ('0),
-    .scan_out        (),
+    .scan_in         (scan_in[3 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out        (scan_out[3 * SLICE_CHAINS +: SLICE_CHAINS]),
     .ascan_valid     (slice_ascan_valid[3]),
     .ascan_data      (slice_ascan_data[127:96]),
     .ctl_start       (slice_ctl_start[3]),
@@ -498,8 +506,8 @@ module tfm_top #(
     .core_clk        (core_clk),
     .core_rst_n      (slice_rst_n[4]),
     .scan_en         (scan_en),
-    .scan_in         ('0),
-    .scan_out        (),
+    .scan_in         (scan_in[4 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out        (scan_out[4 * SLICE_CHAINS +: SLICE_CHAINS]),
     .ascan_valid     (slice_ascan_valid[4]),
     .ascan_data      (slice_ascan_data[159:128]),
     .ctl_start       (slice_ctl_start[4]),
@@ -524,8 +532,8 @@ module tfm_top #(
     .core_clk        (core_clk),
     .core_rst_n      (slice_rst_n[5]),
     .scan_en         (scan_en),
-    .scan_in         ('0),
-    .scan_out        (),
+    .scan_in         (scan_in[5 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out        (scan_out[5 * SLICE_CHAINS +: SLICE_CHAINS]),
     .ascan_valid     (slice_ascan_valid[5]),
     .ascan_data      (slice_ascan_data[191:160]),
     .ctl_start       (slice_ctl_start[5]),
@@ -550,8 +558,8 @@ module tfm_top #(
     .core_clk        (core_clk),
     .core_rst_n      (slice_rst_n[6]),
     .scan_en         (scan_en),
-    .scan_in         ('0),
-    .scan_out        (),
+    .scan_in         (scan_in[6 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out        (scan_out[6 * SLICE_CHAINS +: SLICE_CHAINS]),
     .ascan_valid     (slice_ascan_valid[6]),
     .ascan_data      (slice_ascan_data[223:192]),
     .ctl_start       (slice_ctl_start[6]),
@@ -576,8 +584,8 @@ module tfm_top #(
     .core_clk        (core_clk),
     .core_rst_n      (slice_rst_n[7]),
     .scan_en         (scan_en),
-    .scan_in         ('0),
-    .scan_out        (),
+    .scan_in         (scan_in[7 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out        (scan_out[7 * SLICE_CHAINS +: SLICE_CHAINS]),
     .ascan_valid     (slice_ascan_valid[7]),
     .ascan_data      (slice_ascan_data[255:224]),
     .ctl_start       (slice_ctl_start[7]),
