@@ -7,9 +7,11 @@
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The skew limit keeps the tree builder from trading skew for slack.
-proc hook_clock_tree {buffers root skew} {
-  clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $skew -apply_ndr none
+# The skew limit keeps the tree builder from trading skew for slack. The
+# cluster diameter keeps a leaf net from spanning a macro column.
+proc hook_clock_tree {buffers root skew diameter} {
+  clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $skew -apply_ndr none \
+                       -sink_clustering_max_diameter $diameter
 }
 
 # ----------------------------------------------------------------------------
