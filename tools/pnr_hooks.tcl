@@ -32,6 +32,15 @@ proc hook_routed_repair {rounds setup_margin hold_margin rules drc_file} {
 }
 
 # ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+# Shapes within the edge distance are kept as drawn, so that the top reaches
+# the pins on their own layer; the rest of each busy layer is closed.
+proc hook_abstract {file edge} {
+  write_abstract_lef -edge_detail $edge $file
+}
+
+# ----------------------------------------------------------------------------
 # Route checks
 # ----------------------------------------------------------------------------
 proc hook_check_routes {drc_file} {
