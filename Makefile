@@ -169,29 +169,23 @@ include flow/scan.mk
 include flow/checks.mk
 
 # ----------------------------------------------------------------------------
-# Placed netlists and equivalence
+# Final netlists and equivalence
 # ----------------------------------------------------------------------------
-# Each level's last netlist is written from its placed database and proved
-# against the level's RTL. The top holds each slice as a black box.
+# Each level's routed netlist is proved against the level's RTL. The top
+# holds each slice as a black box.
 include tools/equiv.mk
 
-# $(call placed_netlist,RESULTS_DIR,DATABASE)
-placed_netlist = $(STAGE) $(1)/netlist.stamp \
-                   --in $(1)/$(2) flow/write_netlist.tcl $(TECH_FILES) \
-                   --out $(1)/place.v \
-                   -- $(call pnr_run,flow/write_netlist.tcl,$(1),$(1)/netlist.log,PLACED_DB=$(1)/$(2) NETLIST_FILE=$(1)/place.v)
+# The final netlists of both levels, without taps and fillers, are written
+# by their final stages.
+netlist-slice: gds-slice
 
-netlist-slice: place-slice
-	$(call placed_netlist,$(SLICE_DIR),place.$(PNR_DB))
-
-netlist-top: place-top
-	$(call placed_netlist,$(TOP_DIR),placed.$(PNR_DB))
+netlist-top: gds-top
 
 equiv-slice: netlist-slice
-	$(call equiv_check,tfm_slice,$(SLICE_DIR),$(SLICE_DIR)/place.v,core_clk)
+	$(call equiv_check,tfm_slice,$(SLICE_DIR),$(SLICE_DIR)/final.v,core_clk)
 
 equiv-top: netlist-top
-	$(call equiv_check,tfm_top,$(TOP_DIR),$(TOP_DIR)/place.v,core_clk fabric_clk pass_clk,\
+	$(call equiv_check,tfm_top,$(TOP_DIR),$(TOP_DIR)/final.v,core_clk fabric_clk pass_clk,\
 	  tfm_slice,$(SLICE_DIR)/rtl.f)
 
 .PHONY: netlist-slice netlist-top equiv-slice equiv-top

@@ -34,7 +34,8 @@ PIN_SIDES = [
     (re.compile(r"^(ascan_|pass_in_|pass_clk$)"), "W", False),
     (re.compile(r"^(image_|pass_out_)"), "E", False),
     (re.compile(r"^(ahb_|fabric_clk$|fabric_rst_n$)"), "N", True),
-    (re.compile(r"^(core_clk$|core_rst_n$|pass_rst_n$|scan_)"), "S", True),
+    (re.compile(r"^(core_clk$|core_rst_n$|pass_rst_n$|scan_en$)"), "S", True),
+    (re.compile(r"^scan_(in|out)\["), "S", False),
 ]
 
 # Planned place of each unit, by instance path. Repeaters that repair adds

@@ -21,33 +21,48 @@ ci-bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/$*.ci
 
 # ----------------------------------------------------------------------------
-# Flow at full size, as far as each level goes
+# Flow at full size, to GDS at both levels
 # ----------------------------------------------------------------------------
-# The slice does not yet pass global routing, so its flow here ends with the
-# clock tree; the equivalence check reads the placed netlist.
-ci-flow-slice: place-slice views-slice cts-slice
+# gds-slice and gds-top hold each stage's report to signoff/pending. The
+# early sign-off reads the placed layouts for taps and constraints.
+ci-flow-slice: gds-slice views-slice
 	$(PYTHON) flow/check_flow.py --level slice --report $(SLICE_DIR)/place.rpt
 	$(PYTHON) flow/check_flow.py --level slice_cts --report $(SLICE_DIR)/cts.rpt
 	$(SIGNOFF) run signoff/tfm_slice.toml --early $(SLICE_DIR)/place.def --out $(CI_OUT)/tfm_slice.early
 	$(MAKE) check-floorplan
 
-ci-flow-top: ci-flow-slice place-top
+ci-flow-top: ci-flow-slice gds-top
 	$(PYTHON) flow/check_flow.py --level top --report $(TOP_DIR)/place.rpt
 	$(SIGNOFF) run signoff/tfm_top.toml --early $(TOP_DIR)/placed.def --out $(CI_OUT)/tfm_top.early
 	$(MAKE) check-top-floorplan
 
+# Coverage of the RTL by the bench at each level
+ci-coverage-%:
+	$(SIGNOFF) run signoff/$*.toml --only coverage -j $(CI_JOBS) --out $(CI_OUT)/$*.coverage
+
 ci-checks: test-flow
 	$(MAKE) check-withdrawn
 	$(MAKE) sim-xcheck
+	$(MAKE) test-level-checks
 
+# Routed netlists: equivalence, scan shift and the checks across levels
 ci-equiv: ci-flow-top
 	$(MAKE) equiv-slice
 	$(MAKE) equiv-top
 
+ci-scan: ci-flow-top
+	$(MAKE) scan-slice scan-top test-scan
+
+ci-levels: ci-flow-top
+	$(MAKE) check-flat-timing
+	$(MAKE) check-slvt-share
+	$(MAKE) check-clocks
+
 # ----------------------------------------------------------------------------
 # Whole CI
 # ----------------------------------------------------------------------------
-ci: ci-lock ci-model ci-bench-tfm_top ci-bench-tfm_slice ci-flow-slice ci-flow-top ci-equiv ci-checks
+ci: ci-lock ci-model ci-bench-tfm_top ci-bench-tfm_slice ci-coverage-tfm_top ci-coverage-tfm_slice \
+    ci-flow-slice ci-flow-top ci-equiv ci-scan ci-levels ci-checks
 	@echo "CI: every step passed"
 
-.PHONY: ci ci-lock ci-model ci-flow-slice ci-flow-top ci-equiv ci-checks
+.PHONY: ci ci-lock ci-model ci-flow-slice ci-flow-top ci-equiv ci-scan ci-levels ci-checks

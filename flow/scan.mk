@@ -10,9 +10,9 @@ SCAN_SHIFT  = $(PYTHON) flow/scan_shift.py --platform $(PLATFORM_DIR)
 # reports, and netlist-slice and netlist-top write the netlists. Set
 # SCAN_NETLISTS empty to simulate files that exist already.
 SCAN_NETLISTS      ?= netlist-slice netlist-top
-SLICE_SCAN_NETLIST ?= $(SLICE_DIR)/place.v
+SLICE_SCAN_NETLIST ?= $(SLICE_DIR)/final.v
 SLICE_SCAN_CHAINS  ?= $(SLICE_DIR)/scan_chains.rpt
-TOP_SCAN_NETLIST   ?= $(TOP_DIR)/place.v
+TOP_SCAN_NETLIST   ?= $(TOP_DIR)/final.v
 TOP_SCAN_CHAINS    ?= $(TOP_DIR)/scan_chains.rpt
 
 SLICE_SCAN_FILES = --netlist $(SLICE_SCAN_NETLIST) --chains $(SLICE_SCAN_CHAINS)

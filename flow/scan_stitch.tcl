@@ -7,6 +7,10 @@
 namespace eval scan_stitch {
   variable max_length    1000
   variable buffer_master BUFx2_ASAP7_75t_L
+
+  # Placement repeats a wire across a slice with about ten buffers, so the
+  # search for a port's far end goes this deep.
+  variable max_depth     64
 }
 
 # ----------------------------------------------------------------------------
@@ -179,16 +183,34 @@ proc scan_stitch::end_clear {chain} {
   error "scan stitch: a chain of synchroniser stages only, from [[lindex $chain 0 0] getName]"
 }
 
+# A chain ends at its flop nearer the scan_out pin, because that last hop
+# is timed against the port budget in every mode, while scan_in reaches
+# only SI pins.
+proc scan_stitch::toward_port {block index chain} {
+  set box [[$block findBTerm "scan_out\[$index\]"] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances {}
+  foreach flop [list [lindex $chain 0] [lindex $chain end]] {
+    lassign $flop inst x y
+    lappend distances [expr {abs($x - $port_x) + abs($y - $port_y)}]
+  }
+  if {[lindex $distances 0] < [lindex $distances 1]} {
+    return [lreverse $chain]
+  }
+  return $chain
+}
+
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
-# Timing-driven placement may already have buffered the ports, so both
-# directions look through buffers.
+# Timing-driven placement may already have buffered the ports, with buffers
+# or pairs of inverters, so both directions look through both.
 proc scan_stitch::far_loads {net {depth 0}} {
   set found {}
   foreach iterm [loads $net] {
     set inst [$iterm getInst]
-    if {$depth < 8 && [cell_is $inst is_buffer]} {
+    if {$depth < $scan_stitch::max_depth && ([cell_is $inst is_buffer] || [cell_is $inst is_inverter])} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[far_loads [$output getNet] [expr {$depth + 1}]]
@@ -203,7 +225,8 @@ proc scan_stitch::far_loads {net {depth 0}} {
 
 proc scan_stitch::far_driver {net} {
   set output [driver $net]
-  for {set depth 0} {$depth < 8 && $output ne "NULL" && [cell_is [$output getInst] is_buffer]} {incr depth} {
+  for {set depth 0} {$depth < $scan_stitch::max_depth && $output ne "NULL" &&
+                     ([cell_is [$output getInst] is_buffer] || [cell_is [$output getInst] is_inverter])} {incr depth} {
     set output [driver [[single_input [$output getInst]] getNet]]
   }
   return $output
@@ -211,7 +234,7 @@ proc scan_stitch::far_driver {net} {
 
 # Synthesis drives a tied output from a tie cell, through a buffer or not.
 proc scan_stitch::is_constant {output} {
-  for {set depth 0} {$depth < 8 && $output ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < $scan_stitch::max_depth && $output ne "NULL"} {incr depth} {
     set inst [$output getInst]
     if {[[$inst getMaster] getType] in {CORE_TIELOW CORE_TIEHIGH}} {
       return 1
@@ -428,7 +451,7 @@ proc scan_stitch::run {report_file} {
   dict for {domain chains} $shares {
     foreach chain [partition [dict get $domain_flops $domain] $chains] {
       set ports [lassign $ports index]
-      connect $block [end_clear [serpentine $chain]] $index
+      connect $block [end_clear [toward_port $block $index [serpentine $chain]]] $index
     }
   }
   global_connect

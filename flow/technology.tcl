@@ -54,7 +54,10 @@ set rc_file   $platform_dir/setRC.tcl
 set tracks    $platform_dir/openRoad/make_tracks.tcl
 
 set tap_cell     TAPCELL_ASAP7_75t_L
-set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Decap cells fill the wide stretches with one instance where a filler
+# would take eleven.
+set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set tie_high     {TIEHIx1_ASAP7_75t_L H}
 set tie_low      {TIELOx1_ASAP7_75t_L L}
 

@@ -24,19 +24,20 @@ hook_extract $rc_rules
 # ----------------------------------------------------------------------------
 # Repair rounds
 # ----------------------------------------------------------------------------
-# A round runs only where setup fails or hold lies within 10 ps of its
-# check: sign-off reads hold about 6 ps below this session, and the top's
-# flat timing needs 4 more. Fillers are taken out first so that new cells
+# A round runs only where setup lies within 10 ps of its check or hold
+# within 10 ps of its own: sign-off read setup 8 ps and hold about 6 ps below
+# this session, and the top's flat timing needs 4 more. Fillers are taken out first so that new cells
 # find room, and laid again after the last route.
-set hold_floor 10
+set setup_floor 10
+set hold_floor  10
 set setup_before [corner_slack SS max]
 set hold_before  [expr {min([corner_slack SS min], [corner_slack FF min])}]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 set rounds 0
-if {$setup_before < 0 || $hold_before < $hold_floor} {
+if {$setup_before < $setup_floor || $hold_before < $hold_floor} {
   remove_fillers
-  hook_routed_repair 3 0 [expr {$hold_floor + 1}] $rc_rules $results/eco_drc.rpt
+  hook_routed_repair 5 $setup_floor [expr {$hold_floor + 1}] $rc_rules $results/eco_drc.rpt
   filler_placement [slice_fillers]
   global_connect
   check_placement -verbose

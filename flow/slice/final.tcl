@@ -14,7 +14,15 @@ set_propagated_clock [all_clocks]
 
 write_def $results/final.def
 write_db $results/final.odb
-write_verilog $results/final.v
+
+# Taps and fillers of every flavour carry no logic
+set physical_cells [list $tap_cell]
+foreach tag $lef_tags {
+  foreach cell $filler_cells {
+    lappend physical_cells [regsub {_L$} $cell _$tag]
+  }
+}
+write_verilog -remove_cells $physical_cells $results/final.v
 
 # ----------------------------------------------------------------------------
 # Parasitics and constraints for the hand-off

@@ -27,4 +27,6 @@ read_spef $results/final.spef
 # slice pin early by that much.
 write_timing_model -library_name tfm_slice_[string tolower $corner] -cell_name tfm_slice \
                    $results/views/tfm_slice.$corner.lib
-write_abstract_lef -bloat_occupied_layers $results/views/tfm_slice.lef
+# A fully closed M5 covered the pins too, and the top's wires to them shorted
+# with it, so the layers keep their drawn shapes 0.5 um into the slice.
+hook_abstract $results/views/tfm_slice.lef 0.5

@@ -201,9 +201,10 @@ foreach {west east} $pass_pairs {
 # ----------------------------------------------------------------------------
 # The A-scan and image streams enter the margins on M4, centred on the
 # channel where their units sit. The host pins come down the middle gap from
-# the north edge, and the clock, reset and scan pins up it from the south
-# edge. The 214 south pins need every track of the gap on M5 and M7, so pins
-# stand one track apart.
+# the north edge, and the clock and reset pins up it from the south edge.
+# The scan inputs leave the south edge below the west margin and the scan
+# outputs below the east margin: all 214 in the middle gap, one track apart,
+# left the router 70 shorts and spacing faults.
 set channel_middle  [expr {$slice_height + $channel / 2}]
 set stream_low      [um [expr {$channel_middle - round(80.0 * $dbu)}]]
 set stream_high     [um [expr {$channel_middle + round(80.0 * $dbu)}]]
@@ -213,14 +214,18 @@ set middle_gap_high [um [expr {$margin + 2 * $slice_width + 2 * $gap}]]
 set west_stream  [get_ports {ascan_tdata[*] ascan_tvalid ascan_tlast ascan_tready}]
 set east_stream  [get_ports {image_tdata[*] image_tvalid image_tlast image_tready}]
 set north_host   [get_ports {ahb_* fabric_clk fabric_rst_n}]
-set south_common [get_ports {core_clk core_rst_n pass_rst_n scan_en scan_in[*] scan_out[*]}]
+set south_common [get_ports {core_clk core_rst_n pass_rst_n scan_en}]
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
 
 set_io_pin_constraint -pin_names $west_stream  -region left:$stream_low-$stream_high
 set_io_pin_constraint -pin_names pass_clk      -region left:$stream_low-$stream_high
 set_io_pin_constraint -pin_names $east_stream  -region right:$stream_low-$stream_high
 set_io_pin_constraint -pin_names $north_host   -region top:$middle_gap_low-$middle_gap_high
 set_io_pin_constraint -pin_names $south_common -region bottom:$middle_gap_low-$middle_gap_high
-place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+set_io_pin_constraint -pin_names $scan_inputs  -region bottom:0-[um $margin]
+set_io_pin_constraint -pin_names $scan_outputs -region bottom:[um [expr {$die_width - $margin}]]-[um $die_width]
+place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
 # ----------------------------------------------------------------------------
 # Scan flops

@@ -11,7 +11,9 @@ TOP_SDCS    := $(TOP_SDC) constraints/tfm_top.shift.sdc
 # TOP_BLOCKS is the target that makes them.
 TOP_BLOCKS   ?= views-slice
 SLICE_LIB_SS ?= $(filter %.SS.lib,$(SLICE_LIBS))
-SLICE_VIEWS  := SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SS=$(SLICE_LIB_SS)
+SLICE_LIB_FF ?= $(filter %.FF.lib,$(SLICE_LIBS))
+SLICE_LIB_TT ?= $(filter %.TT.lib,$(SLICE_LIBS))
+SLICE_VIEWS  := SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SS=$(SLICE_LIB_SS) SLICE_LIB_FF=$(SLICE_LIB_FF) SLICE_LIB_TT=$(SLICE_LIB_TT)
 
 # Units of the top that synthesis keeps as modules, so that placement finds
 # every cell of a unit by its path
@@ -49,13 +51,56 @@ pdn-top: floorplan-top
 
 place-top: pdn-top
 	$(STAGE) $(TOP_DIR)/place.stamp \
-	  --in $(TOP_DIR)/pdn.$(PNR_DB) $(SLICE_LEF) $(SLICE_LIB_SS) $(TOP_SDC) flow/top/place.tcl $(TECH_FILES) \
+	  --in $(TOP_DIR)/pdn.$(PNR_DB) $(SLICE_LEF) $(SLICE_LIB_SS) $(TOP_SDC) flow/top/place.tcl flow/scan_stitch.tcl $(TECH_FILES) \
 	  --out $(TOP_DIR)/placed.def $(TOP_DIR)/placed.$(PNR_DB) $(TOP_DIR)/place.rpt \
 	  -- $(call pnr_run,flow/top/place.tcl,$(TOP_DIR),$(TOP_DIR)/place.log,$(SLICE_VIEWS))
 	$(STAGE) $(TOP_DIR)/place_picture.stamp \
 	  --in $(TOP_DIR)/placed.def $(SLICE_LEF) flow/top/picture.tcl $(TECH_FILES) \
 	  --out $(TOP_DIR)/place.png \
 	  -- $(call top_picture,$(TOP_DIR)/placed.def,$(TOP_DIR)/place.png)
+
+# ----------------------------------------------------------------------------
+# Clock trees, routing and GDS
+# ----------------------------------------------------------------------------
+TOP_ROUTE := flow/top/corners.tcl $(SLICE_LEF) $(SLICE_LIBS) $(TOP_SDC) $(TECH_FILES)
+
+cts-top: place-top
+	$(STAGE) $(TOP_DIR)/cts.stamp \
+	  --in $(TOP_DIR)/placed.$(PNR_DB) flow/top/cts.tcl $(TOP_ROUTE) \
+	  --out $(TOP_DIR)/cts.def $(TOP_DIR)/cts.$(PNR_DB) $(TOP_DIR)/cts.rpt \
+	  -- $(call pnr_run,flow/top/cts.tcl,$(TOP_DIR),$(TOP_DIR)/cts.log,$(SLICE_VIEWS))
+
+route-top: cts-top
+	$(STAGE) $(TOP_DIR)/route.stamp \
+	  --in $(TOP_DIR)/cts.$(PNR_DB) flow/top/route.tcl $(TOP_ROUTE) \
+	  --out $(TOP_DIR)/route.def $(TOP_DIR)/route.$(PNR_DB) $(TOP_DIR)/route.rpt \
+	  -- $(let THREADS,$(ROUTE_THREADS),$(call pnr_run,flow/top/route.tcl,$(TOP_DIR),$(TOP_DIR)/route.log,$(SLICE_VIEWS)))
+
+eco-top: route-top
+	$(STAGE) $(TOP_DIR)/eco.stamp \
+	  --in $(TOP_DIR)/route.$(PNR_DB) flow/top/eco.tcl $(TOP_ROUTE) \
+	  --out $(TOP_DIR)/eco.def $(TOP_DIR)/eco.$(PNR_DB) $(TOP_DIR)/eco.rpt \
+	  -- $(let THREADS,$(ROUTE_THREADS),$(call pnr_run,flow/top/eco.tcl,$(TOP_DIR),$(TOP_DIR)/eco.log,$(SLICE_VIEWS)))
+
+gds-top: eco-top gds-slice
+	$(STAGE) $(TOP_DIR)/final.stamp \
+	  --in $(TOP_DIR)/eco.$(PNR_DB) flow/top/final.tcl $(TOP_ROUTE) \
+	  --out $(TOP_DIR)/final.def $(TOP_DIR)/final.$(PNR_DB) $(TOP_DIR)/final.v \
+	        $(TOP_DIR)/final.spef $(TOP_DIR)/final.sdc \
+	  -- $(call pnr_run,flow/top/final.tcl,$(TOP_DIR),$(TOP_DIR)/final.log,$(SLICE_VIEWS))
+	$(STAGE) $(TOP_DIR)/gds.stamp \
+	  --in $(TOP_DIR)/final.def $(SLICE_LEF) $(SLICE_DIR)/final.gds flow/top/merge_gds.py $(TECH_FILES) \
+	  --out $(TOP_DIR)/final.gds \
+	  -- $(PYTHON) flow/top/merge_gds.py --platform $(PLATFORM_DIR) --def $(TOP_DIR)/final.def \
+	       --block-lef $(SLICE_LEF) --block-gds $(SLICE_DIR)/final.gds --out $(TOP_DIR)/final.gds
+	$(STAGE) $(TOP_DIR)/final_picture.stamp \
+	  --in $(TOP_DIR)/final.def $(SLICE_LEF) flow/top/picture.tcl $(TECH_FILES) \
+	  --out $(TOP_DIR)/final.png \
+	  -- $(call top_picture,$(TOP_DIR)/final.def,$(TOP_DIR)/final.png)
+	$(PYTHON) flow/check_flow.py --level top --routed \
+	  --report $(TOP_DIR)/cts.rpt --report $(TOP_DIR)/route.rpt --report $(TOP_DIR)/eco.rpt
+
+.PHONY: cts-top route-top eco-top gds-top
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -68,3 +113,31 @@ test-top-floorplan:
 	$(PYTHON) flow/check_top_floorplan.py --self-test
 
 .PHONY: synth-top floorplan-top pdn-top place-top check-top-floorplan test-top-floorplan
+
+# ----------------------------------------------------------------------------
+# Supply bumps for the sign-off's drop analysis
+# ----------------------------------------------------------------------------
+# The generated file is committed; this target writes it again from the
+# final layout.
+bump-sources: gds-top
+	$(PYTHON) flow/top/bump_sources.py --def $(TOP_DIR)/final.def --out signoff/tfm_top.sources.toml
+
+.PHONY: bump-sources
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# Layouts, abstract, timing views, netlists, parasitics and constraints of
+# both levels, and the bank map, gathered in one folder.
+HANDOFF_DIR := $(BUILD)/handoff
+
+handoff: gds-top views-slice
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/tfm_slice $(HANDOFF_DIR)/tfm_top
+	cp $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef \
+	   $(SLICE_DIR)/final.sdc $(SLICE_LEF) $(SLICE_LIBS) $(HANDOFF_DIR)/tfm_slice/
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef \
+	   $(TOP_DIR)/final.sdc $(HANDOFF_DIR)/tfm_top/
+	$(PYTHON) flow/bank_map.py --slice-def $(SLICE_DIR)/final.def --top-def $(TOP_DIR)/final.def \
+	  --out $(HANDOFF_DIR)/bank_map.csv
+
+.PHONY: handoff
