@@ -51,18 +51,25 @@ set status_outputs [get_ports {sts_busy sts_ready}]
 # Partial rows
 set row_outputs    [get_ports {row_valid row_last row_data[*]}]
 
-# Scan chains
-set scan_inputs    [get_ports {scan_in[*]}]
-set scan_outputs   [get_ports {scan_out[*]}]
-
-foreach ports [list $reset_inputs $link_inputs $turn_inputs $config_inputs $scan_inputs] {
+foreach ports [list $reset_inputs $link_inputs $turn_inputs $config_inputs] {
   set_input_delay {*}$outside -max 500 $ports
   set_input_delay {*}$outside -min 0   $ports
 }
-foreach ports [list $turn_outputs $status_outputs $row_outputs $scan_outputs] {
+foreach ports [list $turn_outputs $status_outputs $row_outputs] {
   set_output_delay {*}$outside -max 500 $ports
   set_output_delay {*}$outside -min 0   $ports
 }
+
+# Scan chains carry data in shift mode only. In functional mode scan_in
+# reaches only SI pins, which scan_en holds off, and nothing samples
+# scan_out, whose last flop may lie anywhere in the slice. They are bound
+# by the whole period instead of a port budget.
+set scan_inputs    [get_ports {scan_in[*]}]
+set scan_outputs   [get_ports {scan_out[*]}]
+set_input_delay  {*}$outside -max 0 $scan_inputs
+set_input_delay  {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 0 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
 
 # ----------------------------------------------------------------------------
 # On-chip variation

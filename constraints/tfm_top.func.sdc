@@ -81,6 +81,34 @@ set_output_delay {*}$pass_outside -max 1100 $pass_outputs
 set_output_delay {*}$pass_outside -min 0    $pass_outputs
 
 # ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+# Scan chains carry data in shift mode only. In functional mode scan_in
+# reaches only SI pins, which scan_en holds off, and nothing samples
+# scan_out, so each port is bound by the whole period of its chain's clock
+# instead of a port budget. Ports 0 to 101 carry the slices' and the top's
+# core_clk chains, 102 the fabric_clk chain and 103 and 104 the pass_clk
+# chains, since the flow hands the top's ports to clocks in name order.
+set core_scan_in  {}
+set core_scan_out {}
+for {set index 0} {$index < 102} {incr index} {
+  lappend core_scan_in  "scan_in\[$index\]"
+  lappend core_scan_out "scan_out\[$index\]"
+}
+set scan_inputs(core)    [get_ports $core_scan_in]
+set scan_outputs(core)   [get_ports $core_scan_out]
+set scan_inputs(fabric)  [get_ports {scan_in[102]}]
+set scan_outputs(fabric) [get_ports {scan_out[102]}]
+set scan_inputs(pass)    [get_ports {scan_in[103] scan_in[104]}]
+set scan_outputs(pass)   [get_ports {scan_out[103] scan_out[104]}]
+foreach {domain outside} [list core $core_outside fabric $fabric_outside pass $pass_outside] {
+  set_input_delay  {*}$outside -max 0 $scan_inputs($domain)
+  set_input_delay  {*}$outside -min 0 $scan_inputs($domain)
+  set_output_delay {*}$outside -max 0 $scan_outputs($domain)
+  set_output_delay {*}$outside -min 0 $scan_outputs($domain)
+}
+
+# ----------------------------------------------------------------------------
 # Raw resets
 # ----------------------------------------------------------------------------
 # Each raw reset is asynchronous to every clock and enters a two-flop

@@ -23,13 +23,23 @@ sdc  = ["constraints/tfm_slice.shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Every slice port is registered at the boundary. The slice keeps at most 30%
-# of the period and the top at least 70%, so the outside delay is 70% of it.
+# Every functional slice port is registered at the boundary. The slice keeps
+# at most 30% of the period and the top at least 70%, so the outside delay is
+# 70% of it. The scan ports carry data in shift mode only and have no
+# functional budget.
 [[timing.port]]
-name      = "*"
+name      = ["core_rst_n", "ascan_*", "ctl_*", "ct_*", "cfg_*", "row_*", "sts_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# Scan ports carry data in shift mode only and are bound by the whole period
+# in functional mode.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name      = "*"

@@ -1,7 +1,7 @@
 # ============================================================================
 # tfm_top.toml  Sign-off configuration of the top
 # ============================================================================
-include  = "signoff/tfm_top.limits.toml"
+include  = ["signoff/tfm_top.limits.toml", "signoff/tfm_top.sources.toml"]
 design   = "designs/tfm_top.json"
 patience = 4
 
@@ -20,6 +20,17 @@ sdc  = ["constraints/tfm_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/tfm_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Scan ports carry data in shift mode only and are bound by the whole period
+# of their chain's clock in functional mode.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # ----------------------------------------------------------------------------
 # Hardened slice and macros
