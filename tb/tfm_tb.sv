@@ -581,6 +581,12 @@ module tfm_tb;
   // ==========================================================================
   // Resets
   // ==========================================================================
+  // The design's assertions hold only once reset has acted: from a random
+  // start the reset synchronisers release their domains for two cycles with
+  // any state in the registers.
+  initial
+    $assertoff;
+
   task automatic start_up();
     off_edge();
     core_rst_n   <= 1'b0;
@@ -588,6 +594,7 @@ module tfm_tb;
     pass_rst_n   <= 1'b0;
     repeat (10)
       @(posedge fabric_clk);
+    $asserton;
     #0.05;
     off_edge();
     pass_rst_n <= 1'b1;
