@@ -83,10 +83,13 @@ set_output_delay {*}$pass_outside -min 0    $pass_outputs
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-# Scan chains carry data in shift mode only. In functional mode scan_in
-# reaches only SI pins, which scan_en holds off, and nothing samples
-# scan_out, so each port is bound by the whole period of its chain's clock
-# instead of a port budget. Ports 0 to 101 carry the slices' and the top's
+# Scan chains carry data in shift mode only. The flow gates every scan
+# output with scan_en, so in functional mode its paths are constant. The
+# scan inputs reach only SI pins, which scan_en holds off: the equivalence
+# checks of both levels, with scan_en at 0 and scan_in free, prove that no
+# register or output depends on them, so their setup paths are false here.
+# Their hold checks stay. Every port is bound by the whole period of its
+# chain's clock. Ports 0 to 101 carry the slices' and the top's
 # core_clk chains, 102 the fabric_clk chain and 103 and 104 the pass_clk
 # chains, since the flow hands the top's ports to clocks in name order.
 set core_scan_in  {}
@@ -106,6 +109,7 @@ foreach {domain outside} [list core $core_outside fabric $fabric_outside pass $p
   set_input_delay  {*}$outside -min 0 $scan_inputs($domain)
   set_output_delay {*}$outside -max 0 $scan_outputs($domain)
   set_output_delay {*}$outside -min 0 $scan_outputs($domain)
+  set_false_path -setup -from $scan_inputs($domain)
 }
 
 # ----------------------------------------------------------------------------

@@ -18,7 +18,7 @@ set_clock_uncertainty -hold  8   [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 # Scan shift holds scan_en high, so every scan flop takes its scan input and
-# the functional logic between flops is not timed in this mode.
+# the functional logic between flops carries no data in this mode.
 set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
@@ -64,6 +64,19 @@ set_input_delay  {*}$pass_outside -max 3000 $pass_inputs
 set_input_delay  {*}$pass_outside -min 0    $pass_inputs
 set_output_delay {*}$pass_outside -max 3000 $pass_outputs
 set_output_delay {*}$pass_outside -min 0    $pass_outputs
+
+# ----------------------------------------------------------------------------
+# Functional crossings
+# ----------------------------------------------------------------------------
+# The host queue's crossings between core_clk and fabric_clk end on D pins,
+# which scan_en deselects in this mode, but the timer still checks them, and
+# the two trees differ by about 350 ps. They keep a bound of one shift
+# period without clock latency, and their hold has no meaning here, as in
+# functional mode.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # ----------------------------------------------------------------------------
 # On-chip variation

@@ -10,4 +10,6 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(DEF_FILE)
 
-save_image -resolution 0.1 $::env(IMAGE_FILE)
+# Microns a pixel; the documents' figures use a coarser one
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.1}]
+save_image -resolution $resolution $::env(IMAGE_FILE)

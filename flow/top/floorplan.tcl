@@ -215,16 +215,16 @@ set west_stream  [get_ports {ascan_tdata[*] ascan_tvalid ascan_tlast ascan_tread
 set east_stream  [get_ports {image_tdata[*] image_tvalid image_tlast image_tready}]
 set north_host   [get_ports {ahb_* fabric_clk fabric_rst_n}]
 set south_common [get_ports {core_clk core_rst_n pass_rst_n scan_en}]
-set scan_inputs  [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+set scan_in_pins  [get_ports {scan_in[*]}]
+set scan_out_pins [get_ports {scan_out[*]}]
 
 set_io_pin_constraint -pin_names $west_stream  -region left:$stream_low-$stream_high
 set_io_pin_constraint -pin_names pass_clk      -region left:$stream_low-$stream_high
 set_io_pin_constraint -pin_names $east_stream  -region right:$stream_low-$stream_high
 set_io_pin_constraint -pin_names $north_host   -region top:$middle_gap_low-$middle_gap_high
 set_io_pin_constraint -pin_names $south_common -region bottom:$middle_gap_low-$middle_gap_high
-set_io_pin_constraint -pin_names $scan_inputs  -region bottom:0-[um $margin]
-set_io_pin_constraint -pin_names $scan_outputs -region bottom:[um [expr {$die_width - $margin}]]-[um $die_width]
+set_io_pin_constraint -pin_names $scan_in_pins  -region bottom:0-[um $margin]
+set_io_pin_constraint -pin_names $scan_out_pins -region bottom:[um [expr {$die_width - $margin}]]-[um $die_width]
 place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
 # ----------------------------------------------------------------------------

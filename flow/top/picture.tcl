@@ -12,5 +12,6 @@ read_def $::env(DEF_FILE)
 
 # The supply mesh covers the whole die, so it is left out. Cells narrower
 # than a few pixels are not drawn, which sets the resolution.
-save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.15}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
            $::env(IMAGE_FILE)

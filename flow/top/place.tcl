@@ -320,6 +320,7 @@ global_placement -timing_driven -routability_driven -density 0.6
 
 # Chains by location, on the first global placement
 source flow/scan_stitch.tcl
+source flow/top/scan_gate.tcl
 
 # Fences keep out every other cell, so the port buffers and repeaters added
 # below could not stand beside their drivers. Once the units have their

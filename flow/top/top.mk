@@ -51,7 +51,7 @@ pdn-top: floorplan-top
 
 place-top: pdn-top
 	$(STAGE) $(TOP_DIR)/place.stamp \
-	  --in $(TOP_DIR)/pdn.$(PNR_DB) $(SLICE_LEF) $(SLICE_LIB_SS) $(TOP_SDC) flow/top/place.tcl flow/scan_stitch.tcl $(TECH_FILES) \
+	  --in $(TOP_DIR)/pdn.$(PNR_DB) $(SLICE_LEF) $(SLICE_LIB_SS) $(TOP_SDC) flow/top/place.tcl flow/scan_stitch.tcl flow/top/scan_gate.tcl $(TECH_FILES) \
 	  --out $(TOP_DIR)/placed.def $(TOP_DIR)/placed.$(PNR_DB) $(TOP_DIR)/place.rpt \
 	  -- $(call pnr_run,flow/top/place.tcl,$(TOP_DIR),$(TOP_DIR)/place.log,$(SLICE_VIEWS))
 	$(STAGE) $(TOP_DIR)/place_picture.stamp \
@@ -141,3 +141,14 @@ handoff: gds-top views-slice
 	  --out $(HANDOFF_DIR)/bank_map.csv
 
 .PHONY: handoff
+
+# ----------------------------------------------------------------------------
+# Figures of the documents
+# ----------------------------------------------------------------------------
+# The routed layouts at a resolution that suits the README, written into
+# doc/figures, which holds them committed.
+figures: gds-top
+	env RESOLUTION=0.5 $(call top_picture,$(TOP_DIR)/final.def,doc/figures/top_final.png)
+	env RESOLUTION=0.2 $(call picture,$(SLICE_DIR)/final.def,doc/figures/slice_final.png)
+
+.PHONY: figures
