@@ -66,6 +66,15 @@ set_output_delay {*}$pass_outside -max 3000 $pass_outputs
 set_output_delay {*}$pass_outside -min 0    $pass_outputs
 
 # ----------------------------------------------------------------------------
+# Raw resets
+# ----------------------------------------------------------------------------
+# As in functional mode, each raw reset is asynchronous to the clocks and
+# enters a two-flop synchroniser, so it keeps a bound and no hold check.
+set raw_resets [get_ports {core_rst_n fabric_rst_n pass_rst_n}]
+set_max_delay 10000 -from $raw_resets
+set_false_path -hold -from $raw_resets
+
+# ----------------------------------------------------------------------------
 # Functional crossings
 # ----------------------------------------------------------------------------
 # The host queue's crossings between core_clk and fabric_clk end on D pins,

@@ -26,11 +26,14 @@ proc scan_gate::gate {block bterm enable index} {
     [$gate findITerm A] connect $port_net
     [$gate findITerm Y] connect $inner
   } else {
-    # The port moves to the gate's output
-    $bterm disconnect
-    $bterm connect $inner
-    [$gate findITerm A] connect $port_net
-    [$gate findITerm Y] connect $inner
+    # The driver moves to the gate's input, and the port keeps its net, so
+    # that no inner net takes a port's name
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$gate findITerm A] connect $inner
+    [$gate findITerm Y] connect $port_net
   }
   [$gate findITerm B] connect $enable
   set box [$bterm getBBox]
