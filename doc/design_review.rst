@@ -54,13 +54,11 @@ R11  A fabric reset between table halves     minor     Halves pair by address, e
 R12  A core reset in mid-row cuts the image  minor     ``core_rst_n`` also resets both   ``reset_core``
      stream without tlast, and the receiver            stream partners
      joins two rows
-R13  About 220 nets between the lanes and    serious   East-west routing gap of at       slice flow, global
-     the slice centre must cross a 4-um                least 10 um in each inner macro   route without
-     strip under M5                                    column                            overflow; open, the
-                                                                                         route overflows
-                                                                                         with 1,159 such
-                                                                                         nets in 13.44 um
-                                                                                         gaps
+R13  About 220 nets between the lanes and    serious   East-west routing gap in each     slice flow, global
+     the slice centre must cross a 4-um                inner macro column, A-scan        and detailed route
+     strip under M5                                    macros facing column 4; closed
+                                                       with a 17.184 um gap, since about
+                                                       430 nets cross, not 220
 R14  The 2:1 outline leaves a channel of 0   serious   Channel set by the top's needs,   top flow, placement
      to 10 um                                          margins take the rest             and global route
 R15  The slice port split ignores insertion  minor     Slice views carry the insertion   flat timing, slow
@@ -84,4 +82,38 @@ S2   After a quick enable and disable, the   serious   Setup and table writes an
      could be accepted while a shot starts             ``ascan_rx`` has applied the
                                                        value and busy covers any shot
                                                        it started
+===  ======================================  ========  ================================  ===================
+
+3 Findings of the first layout pass
+===================================
+
+The first pass to GDS at both levels found the faults below in the flow and the plan. Each is fixed or
+listed in ``signoff/pending``, and the run records under ``runs/`` give the figures.
+
+===  ======================================  ========  ================================  ===================
+No.  Failing case                            Severity  Fix, or reason for none           Covered by
+===  ======================================  ========  ================================  ===================
+L1   Memory clock taps hung by arrival       serious   Memories stay on the register     slice clock tree
+     landed behind the FFT's clock gate, so            tree with no taps; their lead is  stage, equivalence
+     those memories would be clocked only              -9 to +5 ps at TT, not the        of the routed
+     while the gate is open                            planned 40 to 60 ps               netlist
+L2   Slice leaf clusters spanned a macro     minor     Leaf clusters under 14 um         slice clock tree
+     column, and their wires went round it             across                            and route reports
+     with 70 ps of slew
+L3   A fully closed M5 in the slice          serious   Abstract keeps drawn shapes       top route report
+     abstract covered its pins, and the                0.5 um into the slice
+     top's wires shorted with it (9,332
+     router faults)
+L4   A 500 ps port budget on ``scan_out``    minor     Scan ports bound by the whole     slice sign-off sdc
+     in functional mode, where nothing                 period in functional mode         and slack checks
+     samples it, failed by 107 ps
+L5   From a random start the reset           minor     Bench turns the design's          sign-off gate runs
+     synchronisers release their domains               assertions on once every reset
+     for two cycles, and the crossbar's                has acted
+     assertions fired before reset
+L6   Port registers placed far from the      serious   Open: 4 of 274 port registers     slice sign-off
+     pins and late in the tree: setup at               up to 43 ps from the mean clock   clocks and slack
+     an input fights the hold padding of               arrival; a band that held them    checks
+     its long wire                                     by the pins overflowed global
+                                                       route
 ===  ======================================  ========  ================================  ===================

@@ -508,9 +508,11 @@ Reduction          8 complex 32-bit       complex 32-bit pixel     wraps at 32 b
 8.1 Slice outline
 -----------------
 
-The slice height is set by its macro columns. Four 42-um macros and an east-west routing gap of 13.44 um
-stand in each macro column, so the core is 672 rows of 0.27 um, H = 181.44 um. This height is a multiple of
-8.64 um, so the rows and the top's M6 tracks repeat alike in every slice.
+The slice height is set by its macro columns. Four 42-um macros, two pin clearances of 0.288 um between
+stacked macros and an east-west routing gap of 17.184 um stand in each macro column, so the core is 688 rows
+of 0.27 um, H = 185.76 um. About 430 nets cross each inner column between the lanes and column 4. A gap of
+13.44 um gave 323 routing tracks for them and global routing overflowed, while gaps of 17.76 and 22.08 um
+routed. Abutted macros left the pins at their shared edge no room for a legal M4 wire, hence the clearance.
 
 The core area follows from the first synthesis. With A_cell the standard-cell area and A_macro the macro
 area of section 2, the slice starts at 62% utilisation.
@@ -525,7 +527,8 @@ and the rest is shared by the lanes (a quarter each) and column 4.
 
 A slice of the north row is laid out as below, from west to east. Each macro column holds two macros below
 the routing gap and two above it. The orientations turn every macro's pin edge towards its lanes or towards
-column 4. The slice pins lie on its south edge below column 4, on M5, facing the channel.
+column 4: the A-scan macros serve only column 4 and face it, and the state and table halves face their
+lanes. The slice pins lie on its south edge below column 4, on M5, facing the channel.
 
 ======  =======================================================  =============  ============================
 Column  Contents, south to north                                 Orientation    Width
@@ -533,13 +536,13 @@ Column  Contents, south to north                                 Orientation    
 1       ``u_table0_lo``, ``u_table1_lo``, gap, ``u_table2_lo``,  MY, pins east  16.72 um
         ``u_state_c_lo``
 2       lanes 0 and 1 with their select and address registers                   a quarter of the logic width
-3       ``u_ascan0``, ``u_ascan1``, gap, ``u_state_a_lo``,       R0, pins west  16.72 um
-        ``u_state_b_lo``
+3       ``u_ascan0``, ``u_ascan1`` (MY, pins east), gap,         see contents   16.72 um
+        ``u_state_a_lo``, ``u_state_b_lo`` (R0, pins west)
 4       FFT engine, corner-turn port, frequency sum, row                        the rest
         transform, control, configuration
 5       ``u_row_buffer`` under ``u_twiddle``, at the north edge  R0, pins west  8.36 um
-6       ``u_ascan2``, ``u_ascan3``, gap, ``u_state_a_hi``,       MY, pins east  16.72 um
-        ``u_state_b_hi``
+6       ``u_ascan2``, ``u_ascan3`` (R0, pins west), gap,         see contents   16.72 um
+        ``u_state_a_hi``, ``u_state_b_hi`` (MY, pins east)
 7       lanes 2 and 3 with their select and address registers                   a quarter of the logic width
 8       ``u_table0_hi``, ``u_table1_hi``, gap, ``u_table2_hi``,  R0, pins west  16.72 um
         ``u_state_c_hi``
@@ -580,26 +583,31 @@ the AHB-Lite pins on the north edge above a gap. The Interface document, section
 8.5 Outline figures
 -------------------
 
-The outline below comes from the first synthesis of the slice (45,589 cells) and the top's floorplan
-script, which reads the slice abstract. Rows are 0.27 um, and slice columns sit on a 0.432 um step.
+The outline below comes from the synthesis of the slice with its scan ports (45,571 cells) and the top's
+floorplan script, which reads the slice abstract. Rows are 0.27 um, and slice columns sit on a 0.432 um step.
+It is the outline fixed at RTL freeze.
 
 =========================  =============================  ====================================  ===============
 Figure                     Rule                           Value                                 Status
 =========================  =============================  ====================================  ===============
-A_cell, slice cell area    from synthesis                 6,685 um2                             measured
+A_cell, slice cell area    from synthesis                 6,735.5 um2                           measured
 A_macro, slice macro area  section 2                      11,867.9 um2                          from abstracts
-H, slice height            672 rows                       181.440 um                            fixed
-W, slice width             (A_cell + A_macro) / 0.62 / H  165.888 um (start 61.6%)              measured
+H, slice height            688 rows, section 8.1          185.760 um                            fixed
+W, slice width             (A_cell + A_macro) / 0.62 / H  162.432 um (start 61.65%)             measured
                            on a 1.728 um step
-g, gap between slices      at most 12 um                  10.368 um                             measured
-c, channel                 top's needs, about 570 wires   28.080 um                             measured
-m, margin                  c + 2H - 2W - 1.5g             43.632 um                             measured
-Die width                  4W + 3g + 2m                   781.920 um                            measured
-Die height                 2H + c                         390.960 um                            measured
-Die area                   width x height                 305,700 um2                           measured
-Slice origins, x           m + k (W + g), k = 0 to 3      43.632, 219.888, 396.144, 572.400 um  measured
-Slice origins, y           south row 0, north row H + c   0 and 209.520 um                      measured
+g, gap between slices      at most 12 um                  10.368 um                             fixed
+c, channel                 top's needs, about 570 wires   28.080 um                             fixed
+m, margin                  c + 2H - 2W - 1.5g             59.184 um                             derived
+Die width                  4W + 3g + 2m                   799.200 um                            derived
+Die height                 2H + c                         399.600 um                            derived
+Die area                   width x height                 319,360 um2                           derived
+Slice origins, x           m + k (W + g), k = 0 to 3      59.184, 231.984, 404.784, 577.584 um  derived
+Slice origins, y           south row 0, north row H + c   0 and 213.840 um                      derived
 =========================  =============================  ====================================  ===============
+
+The channel is the least height from 28 um that keeps the die height on the 0.27 um rows and the margins on
+the 0.432 um column step. With W = 162.432 um and H = 185.76 um, 2H + c = 399.6 um and the width is twice
+that, 799.2 um.
 
 9 Power grid and IR drop
 ========================
@@ -626,10 +634,12 @@ over the macros, and are the slice's supply pins. The top grid has M8 straps (ea
 straps cross them. The top's own rows in the channel, gaps and margins have M1 and M2 rails and M5 straps,
 which join the M8 straps in the same way.
 
-The supply bump plan places the top's power sources as an array of points on the M9 straps at a 50 um pitch,
-one array for VDD and one for VSS. VDD straps lie at x = 25 + 50i um and VSS straps at x = 50 + 50i um, and
-each strap carries a source every 50 um from y = 25 um. On the estimated die this gives 128 VDD points and
-120 VSS points (estimate). The slice analysis places its sources on the slice's M5 supply pins.
+The supply bump plan places the top's power sources as an array of points at a 50 um pitch, one array for
+VDD and one for VSS. VDD bumps lie in columns at x = 25 + 50i um and VSS bumps at x = 50 + 50i um, each
+column with a bump every 50 um from y = 25 um, and each bump feeds the M9 strap of its net nearest to it. On
+the die of section 8.5 this gives 128 VDD points and 120 VSS points. The points are written from the final
+layout by the project's bump script into the sign-off configuration. The slice analysis feeds the slice at
+its M5 supply pins.
 
 10 Timing budgets
 =================
@@ -674,17 +684,19 @@ Item                                                             Time
 Period less setup uncertainty                                    693 ps
 Macro clock to output, 218 ps plus 10%                           240 ps
 Left for four gates, about 60 um of wire and the register setup  453 ps
-Credit from the early macro clock (section 10.4)                 40 to 60 ps
+Credit from an early macro clock (section 10.4)                  none, see 10.4
 ===============================================================  ===========
 
 10.4 Hold at the macros
 -----------------------
 
-The macros require 50 ps of setup and 50 ps of hold on their inputs at every corner. Their clock is taken
-from a tree tap about 40 to 60 ps ahead of the register leaves. This makes hold at the macro inputs nearly
-free, so few hold buffers are needed, and the read path gains the same time. The inputs' setup loses it,
-which the address and write-data registers at the pins can afford. Hold at the fast corner is judged on the
-first routed slice.
+The macros require 50 ps of setup and 50 ps of hold on their inputs at every corner. The plan took their
+clock from a tree tap about 40 to 60 ps ahead of the register leaves, so that hold at the macro inputs would
+be nearly free and the read path would gain the same time. On the routed slice the taps could only hang on
+upper tree nets far from the memories, and some landed behind the FFT's clock gate. The memories are
+therefore clocked with the registers, 9 ps before to 5 ps after their mean at TT, and their 50 ps of hold
+is padded by hold buffers (about 7,000 in the slice, most of them at memory inputs). The read path met its
+budget without the credit.
 
 10.5 Crossings
 --------------
