@@ -25,4 +25,12 @@ top R1                     top    placement     -4.4     -8.2     -0.3     not r
 top R2                     top    placement     -67.5    -87.9    -0.3     not run    n/r    n/r         top_place
 top R3                     top    placement     +61.6    0        +6.1     not run    n/r    31,753      top_place
 top R4                     top    placement     +53.3    0        +11.4    not run    n/r    32,774      top_place
+slice R7 (trial)           slice  detail route  +9.4     0        +7.4     none       10     n/r         slice_route
+slice C9                   slice  clock tree    +15.2    0        +11.0    not run    n/r    n/r         slice_route
+slice E1                   slice  ECO           +1.6     0        +4.9     none       2      363,389     slice_route
+slice E2                   slice  ECO           -3.6     -3.6     +3.0     none       2      129,586     slice_route
+slice P1 (trial)           slice  global route  n/r      n/r      n/r      3,425      n/r    n/r         slice_route
+top T1                     top    detail route  -14.9    -102.1   +10.1    90         9,332  2,389,063   top_route
+top T3                     top    ECO           +12.4    0        +14.2    n/r        53     343,026     top_route
+top E1                     top    ECO           -26.7    -698.9   +9.6     n/r        51     339,875     top_route
 =========================  =====  ============  =======  =======  =======  =========  =====  ==========  =========
