@@ -61,6 +61,24 @@ scheme = "reset"
 from   = ["core_rst_n", "fabric_rst_n", "pass_rst_n"]
 reason = "raw resets of the three domains, each sampled by its own synchroniser"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host_if.u_core.busy_status", "u_host_if.u_core.core_alive", "u_host_if.u_core.framing_status",
+          "u_host_if.u_core.table_dropped", "u_host_if.u_core.ctrl_applied", "u_host_if.u_fabric.open_stage[0]",
+          "u_host_if.u_queue.publish_gray", "u_host_if.u_queue.read_gray"]
+gated_by = ["u_host_if.u_fabric.open_stage", "u_host_if.u_core.u_open_sync.stage2"]
+reason = "status bits, the enable acknowledgement, the queue's open flag and its Gray-coded pointers, each into a two-flop synchroniser; the synchronisers of the acknowledgement and the write pointer are cleared while the queue is closed on their side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host_if.u_queue.entries"]
+reason = "queue words, read by the core only once the write pointer's Gray copy has passed its synchroniser"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+reason = "scan inputs reach only the slices' and the top's SI pins, which scan_en holds off in functional mode; they move only in shift mode"
+
 # ----------------------------------------------------------------------------
 # Inserted test logic
 # ----------------------------------------------------------------------------
