@@ -71,7 +71,7 @@ set_output_delay {*}$pass_outside -min 0    $pass_outputs
 # As in functional mode, each raw reset is asynchronous to the clocks and
 # enters a two-flop synchroniser, so it keeps a bound and no hold check.
 set raw_resets [get_ports {core_rst_n fabric_rst_n pass_rst_n}]
-set_max_delay 10000 -from $raw_resets
+set_max_delay 714 -from $raw_resets
 set_false_path -hold -from $raw_resets
 
 # ----------------------------------------------------------------------------
@@ -79,11 +79,11 @@ set_false_path -hold -from $raw_resets
 # ----------------------------------------------------------------------------
 # The host queue's crossings between core_clk and fabric_clk end on D pins,
 # which scan_en deselects in this mode, but the timer still checks them, and
-# the two trees differ by about 350 ps. They keep a bound of one shift
-# period without clock latency, and their hold has no meaning here, as in
-# functional mode.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# the two trees differ by about 350 ps. They keep the functional mode's
+# bound of one core cycle without clock latency, which the specification
+# caps every bound at, and their hold has no meaning here.
+set_max_delay 714 -ignore_clock_latency -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
+set_max_delay 714 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
