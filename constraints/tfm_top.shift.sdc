@@ -35,9 +35,17 @@ set pass_outside   [at_mean_arrival pass_clk]
 # ----------------------------------------------------------------------------
 # core_clk ports
 # ----------------------------------------------------------------------------
-# Scan chains, streams and the core reset
-set core_inputs  [get_ports {scan_in[*] ascan_tdata[*] ascan_tvalid ascan_tlast image_tready core_rst_n}]
-set core_outputs [get_ports {scan_out[*] ascan_tready image_tdata[*] image_tvalid image_tlast}]
+# Scan chains and streams. Ports 0 to 101 carry the slices' and the top's
+# core_clk chains, 102 the fabric_clk chain and 103 and 104 the pass_clk
+# chains, since the flow hands the top's ports to clocks in name order.
+set core_scan {}
+for {set index 0} {$index < 102} {incr index} {
+  lappend core_scan "scan_in\[$index\]" "scan_out\[$index\]"
+}
+set core_inputs  [concat [get_ports -filter "direction == input" $core_scan] \
+                         [get_ports {ascan_tdata[*] ascan_tvalid ascan_tlast image_tready}]]
+set core_outputs [concat [get_ports -filter "direction == output" $core_scan] \
+                         [get_ports {ascan_tready image_tdata[*] image_tvalid image_tlast}]]
 set_input_delay  {*}$core_outside -max 3000 $core_inputs
 set_input_delay  {*}$core_outside -min 0    $core_inputs
 set_output_delay {*}$core_outside -max 3000 $core_outputs
@@ -46,9 +54,10 @@ set_output_delay {*}$core_outside -min 0    $core_outputs
 # ----------------------------------------------------------------------------
 # fabric_clk ports
 # ----------------------------------------------------------------------------
-# AHB-Lite and the fabric reset
-set fabric_inputs  [get_ports {ahb_hsel ahb_hwrite ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hwdata[*] fabric_rst_n}]
-set fabric_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+# AHB-Lite and the fabric_clk chain
+set fabric_inputs  [get_ports {ahb_hsel ahb_hwrite ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hwdata[*]
+                               scan_in[102]}]
+set fabric_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[102]}]
 set_input_delay  {*}$fabric_outside -max 3000 $fabric_inputs
 set_input_delay  {*}$fabric_outside -min 0    $fabric_inputs
 set_output_delay {*}$fabric_outside -max 3000 $fabric_outputs
@@ -57,9 +66,9 @@ set_output_delay {*}$fabric_outside -min 0    $fabric_outputs
 # ----------------------------------------------------------------------------
 # pass_clk ports
 # ----------------------------------------------------------------------------
-# Pass-through and its reset
-set pass_inputs  [get_ports {pass_in_data[*] pass_in_valid pass_out_credit pass_rst_n}]
-set pass_outputs [get_ports {pass_out_data[*] pass_out_valid pass_in_credit}]
+# Pass-through and the pass_clk chains
+set pass_inputs  [get_ports {pass_in_data[*] pass_in_valid pass_out_credit scan_in[103] scan_in[104]}]
+set pass_outputs [get_ports {pass_out_data[*] pass_out_valid pass_in_credit scan_out[103] scan_out[104]}]
 set_input_delay  {*}$pass_outside -max 3000 $pass_inputs
 set_input_delay  {*}$pass_outside -min 0    $pass_inputs
 set_output_delay {*}$pass_outside -max 3000 $pass_outputs

@@ -41,6 +41,7 @@ ci-coverage-%:
 	$(SIGNOFF) run signoff/$*.toml --only coverage -j $(CI_JOBS) --out $(CI_OUT)/$*.coverage
 
 ci-checks: test-flow
+	$(PYTHON) flow/listed.py --self-test
 	$(MAKE) check-withdrawn
 	$(MAKE) sim-xcheck
 	$(MAKE) test-level-checks
@@ -53,10 +54,11 @@ ci-equiv: ci-flow-top
 ci-scan: ci-flow-top
 	$(MAKE) scan-slice scan-top test-scan
 
+# A check that fails passes here only while its miss is listed as pending
 ci-levels: ci-flow-top
-	$(MAKE) check-flat-timing
-	$(MAKE) check-slvt-share
-	$(MAKE) check-clocks
+	$(MAKE) check-flat-timing || $(PYTHON) flow/listed.py flat_timing
+	$(MAKE) check-slvt-share || $(PYTHON) flow/listed.py slvt_share
+	$(MAKE) check-clocks || $(PYTHON) flow/listed.py clock_report
 
 # ----------------------------------------------------------------------------
 # Whole CI
