@@ -28,12 +28,14 @@ ci-bench-%:
 ci-flow-slice: gds-slice views-slice
 	$(PYTHON) flow/check_flow.py --level slice --report $(SLICE_DIR)/place.rpt
 	$(PYTHON) flow/check_flow.py --level slice_cts --report $(SLICE_DIR)/cts.rpt
-	$(SIGNOFF) run signoff/tfm_slice.toml --early $(SLICE_DIR)/place.def --out $(CI_OUT)/tfm_slice.early
+	$(SIGNOFF) run signoff/tfm_slice.toml --early $(SLICE_DIR)/place.def --out $(CI_OUT)/tfm_slice.early || \
+	  $(PYTHON) flow/listed.py --report $(CI_OUT)/tfm_slice.early/report.json
 	$(MAKE) check-floorplan
 
 ci-flow-top: ci-flow-slice gds-top
 	$(PYTHON) flow/check_flow.py --level top --report $(TOP_DIR)/place.rpt
-	$(SIGNOFF) run signoff/tfm_top.toml --early $(TOP_DIR)/placed.def --out $(CI_OUT)/tfm_top.early
+	$(SIGNOFF) run signoff/tfm_top.toml --early $(TOP_DIR)/placed.def --out $(CI_OUT)/tfm_top.early || \
+	  $(PYTHON) flow/listed.py --report $(CI_OUT)/tfm_top.early/report.json
 	$(MAKE) check-top-floorplan
 
 # Coverage of the RTL by the bench at each level

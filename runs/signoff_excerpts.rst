@@ -59,7 +59,58 @@ needs a new slice layout.
 2 Top, whole run
 ================
 
-See section 3 once the run is read; until then the top's open items are those of ``signoff/pending``.
+The top's whole run, ``signoff run signoff/tfm_top.toml -j 6 --record``, read the routed top of run
+``top E1`` with the slice of section 1, as the committed flow rebuilds them at commit 9ad4119 and later.
+The structure, crossings and sdc failures below led to the listed constant bits, the crossing entries
+and the shift-mode bounds of commits 636f752, 2278f8f, 9ad4119 and e00fb03, each seen to pass in a run of
+that check alone; the other misses stand in ``signoff/pending``.
+
+::
+
+    PASS  size         2 of 2 items passed, 53 s
+    FAIL  structure    4 of 6 items passed, 69 s
+            fail constant_output: 13 constant outputs not listed under [[allow]] what = "constant_output":
+                 ahb_hrdata[12], ahb_hrdata[13], ahb_hrdata[15], ahb_hrdata[16], ahb_hrdata[19] and 8 more
+            fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": ahb_htrans[0]
+    PASS  placement    4 of 4 items passed, 104 s
+    PASS  design       14 of 14 items passed, 120 s
+    PASS  grid         7 of 7 items passed, 435 s
+    PASS  equiv        6 of 6 items passed, 452 s
+    PASS  parasitics   3 of 3 items passed, 647 s
+    FAIL  electrical   7 of 13 items passed, 650 s
+            fail slew/func/SS: 16 pins over; worst u_slice_3/scan_out[0] 0.3596 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed, 653 s
+            fail setup/func/SS: -0.025089 ns (at least 0), u_slice_5/row_data[4] to
+                 u_row_reduce/pair_sum[1][23]$_DFF_P_/D; 45 of 15525 endpoints miss, by 0.6264 ns in all
+    PASS  corners      11 of 11 items passed, 658 s
+    FAIL  crossings    2 of 3 items passed, 658 s
+            fail unlisted/func: 306 crossings with no [[crossing]] entry: ...
+    PASS  rtl          6 of 6 items passed, 728 s
+    PASS  macros       7 of 7 items passed, 758 s
+    PASS  coverage     3 of 3 items passed, 778 s
+    PASS  bench        16 of 16 items passed, 836 s
+    OPEN  lvs          6 of 7 items passed, 1214 s
+            fail shorts: 1 shorts: VSS to ahb_hwdata[5] to scan_in[8] to scan_in[91]
+    PASS  power        5 of 5 items passed, 1255 s
+            note: each tfm_slice counts with the 131.3 mW of its own run
+    PASS  gatesim      22 of 22 items passed, 1499 s
+    PASS  constrained  19 of 19 items passed, 1705 s
+    FAIL  clocks       22 of 23 items passed, 1705 s
+            fail pending/*: nothing fails under the pending row tfm_top:clocks: remove the row
+    PASS  exceptions   3 of 3 items passed, 1705 s
+    FAIL  sdc          23 of 24 items passed, 1707 s
+            fail limits/shift: set_max_delay: 10 (at most 0.714)
+    FAIL  ir           0 of 2 items passed, 2064 s
+            fail drop/VDD: 27 % (at most 2), 189 mV at u_slice_1 (312.727, 306.767)
+            fail drop/VSS: 14.13 % (at most 2), 98.9 mV at u_slice_5 (313.217, 92.834)
+    OPEN  routing      4 of 9 items passed, 2100 s
+            fail rules/Short/M5: 12 ...: _1099_ and inst:u_slice_0 at 142.476 213.928 um, ...
+    PASS  mutants      2 of 2 items passed, 3779 s
+
+@DRC@
+
+The drop analysis reports each slice's VDD node on M1 at the slice's centre, so the slice's current is fed
+there rather than over its M5 supply pins. The top's own grid and bumps were not examined further.
 
 3 Early sign-off on the placed levels
 =====================================
