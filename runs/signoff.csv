@@ -14,3 +14,19 @@ tfm_slice,setup_slack_ns,-0.00966
 tfm_slice,synth_cells,45571
 tfm_slice,timed_endpoints,37608
 tfm_slice,wire_length_um,453494
+tfm_top,bench_cycles,64810
+tfm_top,bench_fill_cycles,15844
+tfm_top,bench_row_cycles,256
+tfm_top,cell_area_um2,6266.92
+tfm_top,core_area_um2,319360
+tfm_top,die_area_um2,319360
+tfm_top,excepted_endpoints,373
+tfm_top,exceptions,15
+tfm_top,hold_slack_ns,0.009283
+tfm_top,max_delays_ns,10.714
+tfm_top,period_ns,0.714
+tfm_top,power_mw,1068.85
+tfm_top,setup_slack_ns,-0.025089
+tfm_top,synth_cells,20732
+tfm_top,timed_endpoints,32464
+tfm_top,wire_length_um,1.08812e+06

@@ -107,7 +107,21 @@ that check alone; the other misses stand in ``signoff/pending``.
             fail rules/Short/M5: 12 ...: _1099_ and inst:u_slice_0 at 142.476 213.928 um, ...
     PASS  mutants      2 of 2 items passed, 3779 s
 
-@DRC@
+    OPEN  drc          3 of 5 items passed, 7856 s
+            fail rule/M6.W.2: 1106 of 'Max. vertical width of M6 : 640nm' at (410.70, 199.80) in tfm_top,
+                 (416.10, 199.80) in tfm_top, (432.30, 199.80) in tfm_top and 1103 more
+            fail rule/V7.M7.EN.1: 286 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+            note: the deck ran on 640 of the die's 3200 windows; --seed draws others
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail tfm_slice: build/signoff/tfm_slice/report.json says FAIL
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF FAIL tfm_top (not signed off): 18 passed; failed: structure, crossings, ir, slack, clocks,
+    electrical, sdc; open: routing, drc, lvs, levels
+
+Main figures of the run: setup slack -25.1 ps and hold slack +9.3 ps (func), power 1,068.9 mW with the
+eight slices at 131.3 mW each, 1,088,100 um of signal wire. The DRC markers lie at the top grid's via
+stacks from M5 to M8 in the channel, whose M6 and M7 pads take the width of the M8 straps. The project's IR
+split, run on both reports, gives 27.75% on VDD and 14.88% on VSS over both levels.
 
 The drop analysis reports each slice's VDD node on M1 at the slice's centre, so the slice's current is fed
 there rather than over its M5 supply pins. The top's own grid and bumps were not examined further.
