@@ -117,6 +117,42 @@ set reach        80.0
 set attempts     8
 set feeds_a_net  2
 
+# Each driver stands under an M5 strap pair. Beside a macro the rails begin
+# at the macro's edge and take their supply from the first strap on the
+# logic side, and a driver at the edge drew its clock current along 3.2 um
+# of rail: the slice's worst drop in sign-off (1.016% of VDD).
+set driver_width [expr {[[[ord::get_db] findMaster $branch_cell] getWidth] / double($dbu)}]
+set strap_centres {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach wire [$swire getWires] {
+    if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+    lappend strap_centres [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+  }
+}
+set strap_centres [lsort -real -unique $strap_centres]
+if {![llength $strap_centres]} {
+  error "cts: no M5 straps on VDD"
+}
+
+# Lower-left x of a driver for a pin at x whose logic lies on the side given
+# (+1 right, -1 left): the nearest strap at least 0.5 um clear of the pin.
+proc driver_x {x side} {
+  global strap_centres driver_width
+  set best ""
+  foreach centre $strap_centres {
+    set left [expr {$centre - $driver_width / 2.0}]
+    if {$side > 0 && $left < $x + 0.5} continue
+    if {$side < 0 && $left + $driver_width > $x - 0.5} continue
+    if {$best eq "" || abs($left - $x) < abs($best - $x)} {
+      set best $left
+    }
+  }
+  if {$best eq "" || abs($best - $x) > 8.0} {
+    error "cts: no M5 strap within 8 um of a memory clock pin at x $x"
+  }
+  return $best
+}
+
 proc center {object} {
   global dbu
   set box [$object getBBox]
@@ -238,10 +274,10 @@ foreach branch $branches {
   foreach iterm [dict get $branch pins] {
     $iterm connect [lindex $candidates 0 0]
   }
-  set side   [expr {$x > [lindex [center [dict get $branch inst]] 0] ? 1.0 : -3.0}]
+  set side   [expr {$x > [lindex [center [dict get $branch inst]] 0] ? 1 : -1}]
   set loads  [lmap iterm [dict get $branch pins] { get_pins [pin_name $iterm] }]
   set driver [$block findInst [get_full_name [insert_buffer -buffer_cell $branch_cell -load_pins $loads \
-               -location [list [expr {$x + $side}] $y] -buffer_name memory_clock_driver -net_name memory_clock]]]
+               -location [list [driver_x $x $side] $y] -buffer_name memory_clock_driver -net_name memory_clock]]]
   set feed   [$block findInst [get_full_name [insert_buffer -buffer_cell $feed_cell \
                -load_pins [get_pins [$driver getName]/A] -location [lindex $candidates 0 2] \
                -buffer_name memory_clock_feed -net_name memory_clock_feed]]]
