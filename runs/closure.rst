@@ -126,6 +126,40 @@ The branches met both conditions (fewer buffers, setup held), so they are kept. 
 end at a memory, against what the first pass had assumed; the remaining ones pad the slice's input ports
 and short register paths.
 
+1.7 Drop at the memory clock drivers (ir)
+-----------------------------------------
+
+::
+
+    FAIL  ir           static drop 1.016% of VDD against 1.0%, at memory_clock_driver5632 (56.70, 84.51)
+
+The whole sign-off run at commit 85370f1 (``slice F1``) read the worst VDD node at the BUFx12 driver of a
+memory clock branch of section 1.6. Its row of standard cells begins at the edge of the macro on its left
+(x = 56.21 um), and no strap pair stands between that edge and x = 59.89 um, so the rails of that row
+segment take their supply only from the via stack there. The current file of the run
+shows 76 uA through that one via stack, carried along 3.7 um of M1 and M2 rail from the driver and two tree
+buffers beside it. The other memory drivers, each at its macro's edge too, read 0.17 to 0.78%.
+
+Fix (commit 43a3765, runs ``slice F2`` and ``top F2``): ``flow/slice/cts.tcl`` places each memory clock
+driver centred under the nearest M5 strap pair on the logic side of its pin, at least 0.5 um clear of it,
+and stops if none lies within 8 um. The drivers moved by 0.9 to 5.0 um (from the two runs' DEF), and the branch
+leads at TT came out at 11.9 to 59.1 ps.
+
+=============================  =========================  =========================
+Figure                         ``slice F1``               ``slice F2``
+=============================  =========================  =========================
+Worst drop, VDD                1.016% (memory driver)     0.470% (tree buffer)
+Worst drop, VSS                0.87%                      0.607% (lane register)
+Setup at SS after the ECO      +9.2 ps                    +10.9 ps
+Hold at FF after the ECO       +10.4 ps                   +11.0 ps
+Hold buffers                   3,820                      3,814
+Memory lead, TT                14.6 to 57.2 ps            11.9 to 59.1 ps
+Router markers                 0                          0
+=============================  =========================  =========================
+
+The ``slice F2`` figures of the drop come from a sign-off run of the ir check alone on that layout; the whole
+sign-off run of the release (``runs/signoff_excerpts.rst``) repeats it.
+
 2 Top
 =====
 

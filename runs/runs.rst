@@ -35,4 +35,6 @@ top T3                     top    ECO           +12.4    0        +14.2    n/r  
 top E1                     top    ECO           -26.7    -698.9   +9.6     n/r        51     339,875     top_route
 slice F1                   slice  ECO           +9.2     0        +10.4    none       0      131,258     closure
 top F1                     top    ECO           +39.6    0        +10.0    none       0      343,303     closure
+slice F2                   slice  ECO           +10.9    0        +11.0    none       0      128,022     closure
+top F2                     top    ECO           +29.5    0        +10.1    none       0      342,970     closure
 =========================  =====  ============  =======  =======  =======  =========  =====  ==========  =========
