@@ -131,7 +131,8 @@ and short register paths.
 
 ::
 
-    FAIL  ir           static drop 1.016% of VDD against 1.0%, at memory_clock_driver5632 (56.70, 84.51)
+    drop/VDD  fail  1.0164 % (at most 1), 7.11 mV at memory_clock_driver5632 (56.7, 84.51)
+    drop/VSS  pass  0.87214 % (at most 1), 6.11 mV at memory_clock_driver5654 (18.36, 42.12)
 
 The whole sign-off run at commit 85370f1 (``slice F1``) read the worst VDD node at the BUFx12 driver of a
 memory clock branch of section 1.6. Its row of standard cells begins at the edge of the macro on its left
@@ -149,7 +150,7 @@ leads at TT came out at 11.9 to 59.1 ps.
 Figure                         ``slice F1``               ``slice F2``
 =============================  =========================  =========================
 Worst drop, VDD                1.016% (memory driver)     0.470% (tree buffer)
-Worst drop, VSS                0.87%                      0.607% (lane register)
+Worst drop, VSS                0.872% (memory driver)     0.607% (lane register)
 Setup at SS after the ECO      +9.2 ps                    +10.9 ps
 Hold at FF after the ECO       +10.4 ps                   +11.0 ps
 Hold buffers                   3,820                      3,814
