@@ -12,11 +12,9 @@ raw-capture pass-through from west to east, and scan, ``core_clk`` and the core 
 its south edge. It runs on one supply and three asynchronous clocks. Its ports are specified in the
 Interface document.
 
-Measured figures in these notes come from the routed databases of the flow at commit 965018f, runs
-``slice E2`` and ``top E1`` of the run table, unless another source is named. The release run will refresh
-them. Those databases predate three RTL changes that the current commit holds: a register ahead of the pair
-adders on each row link in ``row_reduce``, STATUS[4], which now reads 0 (Interface, section 5.3), and a
-seventh ``core_clk`` scan chain of the top, which adds a scan port (section 8).
+Measured figures in these notes come from the routed databases of the flow at commit 43a3765, runs
+``slice F2`` and ``top F2`` of the run table, unless another source or run is named. The release run
+rebuilds the same commit.
 
 2 Hand-off views
 ================
@@ -96,49 +94,50 @@ Target or script                 Writes
 ======
 
 The signal pins of the top are listed below by die edge and layer. The table is written by
-``flow/pin_table.py`` from the top's final DEF of run ``top E1``, with its 105 scan ports. Each pin is one
-small shape at the die edge (0.024 by 0.084 um on M4 and M5, about 0.032 by 0.070 um on M6 and M7), and
-``pins.csv`` gives each pin's place.
+``flow/pin_table.py`` (``make pin-table``) from the top's final DEF of run ``top F2``, with 106 ``scan_in``
+and 106 ``scan_out`` pins. Each pin is one small shape at the die edge (0.024 by 0.084 um on M4 and M5, about
+0.032 by 0.070 um on M6 and M7), and ``pins.csv`` gives each pin's place.
 
-=====  =====  =============================================================  ====  ==============
-Edge   Layer  Ports (bits)                                                   Pins  Span (um)
-=====  =====  =============================================================  ====  ==============
-north  M5     ``ahb_haddr`` 9, ``ahb_hrdata`` 18, ``ahb_hreadyout``,         53    394.4 to 403.6
-              ``ahb_hsel``, ``ahb_hsize`` 2, ``ahb_htrans``,
-              ``ahb_hwdata`` 19, ``ahb_hwrite``, ``fabric_clk``
-north  M7     ``ahb_haddr`` 11, ``ahb_hrdata`` 14, ``ahb_hready``,           43    396.5 to 403.7
-              ``ahb_hresp``, ``ahb_hsize``, ``ahb_htrans``,
-              ``ahb_hwdata`` 13, ``fabric_rst_n``
-south  M5     ``core_clk``, ``core_rst_n``, ``pass_rst_n``, ``scan_in`` 61,  124   0.7 to 747.2
-              ``scan_out`` 60
-south  M7     ``scan_en``, ``scan_in`` 44, ``scan_out`` 45                   90    1.0 to 747.2
-west   M4     ``ascan_tdata`` 256, ``ascan_tlast``, ``ascan_tready``,        260   161.9 to 212.3
+=====  =====  ===========================================================  ====  ==============
+Edge   Layer  Ports (bits)                                                 Pins  Span (um)
+=====  =====  ===========================================================  ====  ==============
+north  M5     ``ahb_haddr`` 11, ``ahb_hrdata`` 19, ``ahb_hready``,         57    394.4 to 403.0
+              ``ahb_hsel``, ``ahb_hsize`` 2, ``ahb_htrans`` 2,
+              ``ahb_hwdata`` 20, ``fabric_rst_n``
+north  M7     ``ahb_haddr`` 9, ``ahb_hrdata`` 13, ``ahb_hreadyout``,       39    395.5 to 402.9
+              ``ahb_hresp``, ``ahb_hsize``, ``ahb_hwdata`` 12,
+              ``ahb_hwrite``, ``fabric_clk``
+south  M5     ``core_clk``, ``core_rst_n``, ``pass_rst_n``,                215   0.7 to 798.3
+              ``scan_in`` 106, ``scan_out`` 106
+south  M7     ``scan_en``                                                  1     394.4 to 394.4
+west   M4     ``ascan_tdata`` 256, ``ascan_tlast``, ``ascan_tready``,      260   184.8 to 215.6
               ``ascan_tvalid``, ``pass_clk``
-west   M6     ``pass_in_credit``, ``pass_in_data`` 512, ``pass_in_valid``    514   0.4 to 399.0
-east   M4     ``image_tdata`` 64, ``image_tlast``, ``image_tready``,         67    193.7 to 207.1
+west   M6     ``pass_in_credit``, ``pass_in_data`` 512, ``pass_in_valid``  514   0.3 to 398.9
+east   M4     ``image_tdata`` 64, ``image_tlast``, ``image_tready``,       67    190.9 to 210.8
               ``image_tvalid``
-east   M6     ``pass_out_credit``, ``pass_out_data`` 512,                    514   0.4 to 399.0
+east   M6     ``pass_out_credit``, ``pass_out_data`` 512,                  514   0.3 to 398.9
               ``pass_out_valid``
-=====  =====  =============================================================  ====  ==============
+=====  =====  ===========================================================  ====  ==============
 
 The span is measured along the edge from the die's south-west corner. The clock and reset pins are given
-below with their places.
+below with their places, each the centre of the pin along its edge.
 
 ================  =====  =====  ====================
 Pin               Edge   Layer  Place (um)
 ================  =====  =====  ====================
 ``core_clk``      south  M5     (394.428, 0)
-``core_rst_n``    south  M5     (403.068, 0)
-``pass_rst_n``    south  M5     (395.388, 0)
-``scan_en``       south  M7     (398.288, 0)
-``fabric_clk``    north  M5     (398.460, 399.600)
-``fabric_rst_n``  north  M7     (398.288, 399.600)
-``pass_clk``      west   M4     (0, 161.916)
+``core_rst_n``    south  M5     (401.532, 0)
+``pass_rst_n``    south  M5     (397.020, 0)
+``scan_en``       south  M7     (394.448, 0)
+``fabric_clk``    north  M7     (398.928, 399.600)
+``fabric_rst_n``  north  M5     (396.444, 399.600)
+``pass_clk``      west   M4     (0, 199.740)
 ================  =====  =====  ====================
 
-VDD and VSS are pins on 74 M9 straps each, 1.6 um wide across the whole die height, VDD and VSS
-alternating every 5.4 um. The abstract also shows the ends of the M8 straps and of the M1 and M2 rails at
-the west and east edges as supply pin shapes. The supply enters at the M9 straps (section 7).
+VDD and VSS are pins on 133 M9 straps each, 2.0 um wide across the whole die height. Each net's straps lie on
+a 6.0 um step, so VDD and VSS alternate every 3.0 um. Under them run 74 M8 straps a net, 1.7 um wide across
+the whole die width on a 5.4 um step. The abstract also shows the ends of the M8 straps and of the M1 and M2
+rails at the west and east edges as supply pin shapes. The supply enters at the M9 straps (section 7).
 
 4 Clocks
 ========
@@ -157,7 +156,7 @@ Clock           Period              Pin          Drives
 ==============  ==================  ===========  ==========================================================
 ``core_clk``    714 ps (1.4 GHz)    south, M5    slices, streams, crossbar, reduction, core side of the host
                                                  queue
-``fabric_clk``  3.333 ns (300 MHz)  north, M5    AHB-Lite slave, fabric side of the host queue
+``fabric_clk``  3.333 ns (300 MHz)  north, M7    AHB-Lite slave, fabric side of the host queue
 ``pass_clk``    2.5 ns (400 MHz)    west, M4     the four pass-through register stages
 ==============  ==================  ===========  ==========================================================
 
@@ -173,18 +172,23 @@ databases of section 1, the top timed flat with both netlists.
 ==============  ==========================================  ========  ========  ========
 Clock           From and to                                 SS (ps)   TT (ps)   FF (ps)
 ==============  ==========================================  ========  ========  ========
-``core_clk``    slice pin to the slice's registers          246.9     182.0     145.0
-``core_clk``    top pin to the top's registers              515.7     390.9     318.6
-``core_clk``    top pin to the registers of all 8 slices    495.3     377.4     309.6
-``fabric_clk``  top pin to its registers                    159.8     119.6     96.3
-``pass_clk``    top pin to its registers                    463.0     357.7     296.2
+``core_clk``    slice pin to the slice's registers          311.2     229.1     181.9
+``core_clk``    top pin to the top's registers              569.3     422.3     336.9
+``core_clk``    top pin to the registers of all 8 slices    570.2     426.3     343.2
+``fabric_clk``  top pin to its registers                    169.4     127.2     102.8
+``pass_clk``    top pin to its registers                    617.6     469.3     383.0
 ==============  ==========================================  ========  ========  ========
 
-The ``core_clk`` registers of both levels spread over 59.6 ps at SS, 60.0 ps at TT and 60.8 ps at FF. The
-memories are clocked with the registers of their slice, from 7.2 ps ahead of their mean to 9.7 ps behind it
-over the three corners. The timing views hold the trees as minimum and maximum clock tree paths. For an
-input edge of 0 ps they are, at SS, 207 to 268 ps for the slice and 466 to 541 ps for the top's
-``core_clk``.
+The row of all 8 slices is the mean of the check's eight slice rows, which hold 8,692 registers each. The ``core_clk`` registers of both levels spread over 31.7 ps at SS, 32.0 ps at TT and 35.2 ps at FF.
+
+The memories of each slice are clocked ahead of its registers, each from a clock branch of its own. Their
+clock pins lead the mean of the slice's registers by 21.1 to 82.5 ps at SS, 11.9 to 59.1 ps at TT and 6.6
+to 46.1 ps at FF.
+
+The timing views hold the trees as minimum and maximum clock tree paths. For an input edge of 0 ps the
+slice's view of run ``slice F2`` gives 203 to 305 ps at SS. The top's views in the build were last written
+from run ``top F1`` and give 463 to 569 ps at SS for its ``core_clk``. The release run writes both again from
+the layouts of section 1.
 
 5 Port budgets
 ==============
@@ -193,7 +197,7 @@ The block was built to the external delays below, counted from the mean clock ar
 registers. Every top port is registered next to its pins. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and
 outputs load 5 fF. The chip must meet these delays outside the block, and the SDC of the hand-off states
 them per mode. Because they count from the port registers' clock, the chip's partner registers must be
-clocked in step with them, that is late on the clock pin by the insertion delay of section 4.2 (515.7 ps
+clocked in step with them, that is late on the clock pin by the insertion delay of section 4.2 (569.3 ps
 for ``core_clk`` at SS), or the difference is taken from the budget. The timing views give each port's
 setup, hold and clock-to-output against the clock pin itself.
 
@@ -209,12 +213,13 @@ Scan in ``func``        ``scan_in``, ``scan_out``      their chain's   0, the wh
 All ports in ``shift``                                 every clock     3.0 ns
 ======================  =============================  ==============  ======================
 
-Each minimum delay is 0, so hold is checked against a partner that changes right after the clock edge. The
-raw resets are asynchronous. Each is bounded to 714 ps from its pin to the first stage of its synchroniser
-and has no hold check. In the top's sign-off run of ``top E1`` hold was met at every corner, and the 45
-setup misses at SS all lie between the slices' row outputs and ``row_reduce``, inside the block. The top's
-timing views of that layout give ``core_clk`` a minimum period of 740.7 ps at SS for that reason (537.8 ps
-at TT, 430.0 ps at FF).
+Each minimum delay is 0, so hold is checked against a partner that changes right after the clock edge. The raw
+resets are asynchronous. Each is bounded to 714 ps from its pin to the first stage of its synchroniser and has
+no hold check. As the flow times it after the ECO step, with the slices' views, run ``top F2`` meets setup at
+every corner, by 29.5 ps at SS, and hold by 10.1 ps at FF. The slice's timing views of run ``slice F2`` give
+``core_clk`` a minimum period of 695.1 ps at SS (509.4 ps at TT, 411.3 ps at FF). The top's views in the
+build, written from run ``top F1``, give 669.1 ps at SS (481.8 ps at TT, 389.1 ps at FF), and the release run
+writes them again from ``top F2``.
 
 Inside the block each slice keeps at most 214 ps of the period between a port and its register, and the
 top at least 500 ps (Specification, section 10.1). That split matters only for flat timing of the
@@ -303,31 +308,38 @@ below.
 
 The static drop limit is 3% of the supply on each rail, shared between the levels because their drops add.
 The slice may drop 1.0% from its M5 supply pins to its cells and macros, and the top 2.0% from the bumps to
-the slice pins and its own cells. ``make check-ir-split`` adds the two levels' sign-off figures. The figures
-measured so far are listed below.
+the slice pins and its own cells. The top's share is judged by ``make check-top-drop``, and
+``make check-ir-split`` adds it to the slice's sign-off figure. The figures of runs ``slice F2`` and
+``top F2`` are listed below.
 
-====  ========  ===================  =====================  ======  ========================
-Rail  Level     Budget               Measured               Result  Run
-====  ========  ===================  =====================  ======  ========================
-VDD   slice     1.0%                 0.754% (5.28 mV)       pass    slice sign-off, slice E2
-VSS   slice     1.0%                 0.75%                  pass    slice sign-off, slice E2
-VDD   top       2.0%                 27% (189 mV)           open    top sign-off, top E1
-VSS   top       2.0%                 14.13% (98.9 mV)       open    top sign-off, top E1
-VDD   both      3.0%                 27.75%                 open    ``make check-ir-split``
-VSS   both      3.0%                 14.88%                 open    ``make check-ir-split``
-====  ========  ===================  =====================  ======  ========================
+====  =====  ======  ================  ======  =================================================
+Rail  Level  Budget  Measured          Result  Source
+====  =====  ======  ================  ======  =================================================
+VDD   slice  1.0%    0.470% (3.29 mV)  pass    sign-off ``ir`` check alone, ``slice F2``
+VSS   slice  1.0%    0.607% (4.25 mV)  pass    sign-off ``ir`` check alone, ``slice F2``
+VDD   top    2.0%    1.703% (11.9 mV)  pass    ``make check-top-drop``, ``top F2``
+VSS   top    2.0%    1.745% (12.2 mV)  pass    ``make check-top-drop``, ``top F2``
+VDD   top    2.0%    9.77% (68.4 mV)   open    sign-off ``ir`` check alone, ``top F2``
+VSS   top    2.0%    9.35% (65.5 mV)   open    sign-off ``ir`` check alone, ``top F2``
+VDD   both   3.0%    2.173% (15.2 mV)  pass    ``make check-ir-split``, ``slice F2`` and ``top F2``
+VSS   both   3.0%    2.352% (16.5 mV)  pass    ``make check-ir-split``, ``slice F2`` and ``top F2``
+====  =====  ======  ================  ======  =================================================
 
-The top's figure is open because the analysis places each slice's current at one node at the slice's
-centre, rather than spreading it over the slice's M5 supply pins, and whether every via stack from the
-top's M8 reaches the slice straps was not checked. It is listed in ``signoff/pending`` until a new run
-settles it.
+The sign-off's own figure for the top stays open because its analysis feeds each slice's current at one node
+joined to the middle of the slice's M5 pin shapes. The drop it reports follows the distance of the nearest via
+stack from the slice's centre line, not the number of stacks, while each slice of ``top F2`` joins the M8
+straps through 1,020 to 1,050 stacks on VDD and 1,054 to 1,085 on VSS. ``make check-top-drop`` spreads each
+slice's 131.3 mW evenly along its M5 supply pins and the top's own 18.5 mW along its M5 straps, and stands in
+for the sign-off's figure, which is listed in ``signoff/pending`` with that reason.
 
 7.3 Power
 ---------
 
-The top's sign-off run gave 1,068.9 mW for the block in the workload run, with each slice at 131.3 mW, of
-which 100.1 mW is in its memories. The memories' power comes from their typical views at every corner, so
-these figures and the drop that follows from them are estimates.
+The power figures come from the whole sign-off runs at commit 85370f1, on the layouts of runs ``slice F1`` and
+``top F1``, because no power figure has been taken from the layouts of section 1 yet. The top's run gave
+1,071.0 mW for the block in the workload run at TT, with each slice at 131.3 mW, of which 100.1 mW is in its
+memories. The top's drop figures of section 7.2 rest on the same 131.3 mW a slice. The memories' power comes
+from their typical views at every corner, so these figures and the drop that follows from them are estimates.
 
 8 Scan
 ======
@@ -342,17 +354,16 @@ Ports         Chains  Domain          Flops                          Inverting c
 ============  ======  ==============  =============================  ==================================
 0 to 95       96      ``core_clk``    724 or 725 a chain, chain j    the 725-flop chains, j = 1, 4, 7
                                       of slice s on port 12s + j     and 10 of each slice
-96 to 102     7       ``core_clk``    6,361 in all                   those of odd length
+96 to 102     7       ``core_clk``    908 or 909 a chain, 6,361 in   the 909-flop chains, on ports 96,
+                                      all                            97, 99, 100 and 101
 103           1       ``fabric_clk``  302                            none
-104 and 105   2       ``pass_clk``    1,030 in all                   those of odd length
+104 and 105   2       ``pass_clk``    515 a chain, 1,030 in all      both
 ============  ======  ==============  =============================  ==================================
 
 Every flop of a chain inverts the data, because the ASAP7 scan flop has only an inverting output, so a chain
-of odd length returns each bit inverted, L shift cycles after it entered. The slice chains are those of run
-``slice E2``. The top's chains are stitched by location after placement, so their lengths come with its
-layout, and the routed top of ``top E1``, which predates the seventh chain, has 105 scan ports: six
-``core_clk`` chains of 974 or 975 flops on ports 96 to 101 (96, 97 and 100 of 975), the ``fabric_clk`` chain
-on port 102 and the two ``pass_clk`` chains of 515 flops on ports 103 and 104. A chain holds at most 1,000
+of odd length returns each bit inverted, L shift cycles after it entered. The chain lengths are those of
+runs ``slice F2`` and ``top F2``. The top's chains are stitched by location after placement, so the split of
+its ``core_clk`` flops over ports 96 to 102 comes with its layout. A chain holds at most 1,000
 flops of one clock domain and never ends on the first stage of a synchroniser. The macros are not on the
 chains, and the block has no memory BIST. In ``func`` the top's scan outputs are gated by ``scan_en`` and
 read 0.

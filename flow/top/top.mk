@@ -131,6 +131,7 @@ bump-sources: gds-top
 # doc/figures, which holds them committed.
 figures: gds-top
 	env RESOLUTION=0.5 $(call top_picture,$(TOP_DIR)/final.def,doc/figures/top_final.png)
+	env RESOLUTION=1.6 $(call top_picture,$(TOP_DIR)/final.def,doc/figures/top_final_small.png)
 	env RESOLUTION=0.2 $(call picture,$(SLICE_DIR)/final.def,doc/figures/slice_final.png)
 
 .PHONY: figures
