@@ -766,10 +766,12 @@ over the mean arrival of the registers that feed that memory, and a driver besid
 memory behind a clock gate would stay on its gate's subtree. The first layouts hung the memories on taps
 chosen by arrival alone, and some landed behind the FFT's clock gate (design review, finding L1).
 
-On the routed slice 16 of the 19 memory clock pins lead their registers by 31 to 57 ps at TT and 12 of them
-by 40 to 60 ps. The two memories in the north-west corner, ``u_state_b_lo`` and ``u_state_c_lo``, lead by
-15 ps only, because no early tree net runs near them. The branches cut the slice's hold buffers from 5,327
-to 3,820.
+After the clock tree of run ``slice F2``, 16 of the 18 memories lead the registers that feed them by 30 to
+53 ps at TT, and 9 of them by 40 to 60 ps. The two memories in the north-west corner, ``u_state_b_lo`` and
+``u_state_c_lo``, lead by 12 to 13 ps only, because no early tree net runs near them. On the routed slice
+the memory clock pins lead the mean of all its registers by 11.9 to 59.1 ps at TT. The branches cut the
+slice's hold buffers from 5,327 to 3,814. Each branch driver stands under an M5 strap pair, because at the
+macro's edge its clock current set the slice's worst static drop.
 
 10.5 Crossings
 --------------
