@@ -35,15 +35,14 @@ throughput target.
 
 The two levels are listed below. Planned instance counts include scan, clock tree, hold and repair cells
 as placed, and leave out taps, fill, decap and macros. The last column gives that count as routed, from the
-routed databases of the flow at commit 965018f (runs ``slice E2`` and ``top E1``). The release run will
-refresh it.
+routed databases of the flow at commit 43a3765 (runs ``slice F2`` and ``top F2``).
 
 =====  =============  ======  ==================  ===============  ===============
 Level  Module         Copies  Planned instances   Macros           Logic as routed
 =====  =============  ======  ==================  ===============  ===============
-Slice  ``tfm_slice``  8       36,000 (estimate)   18               55,755
-Top    ``tfm_top``    1       25,000 (estimate)   none of its own  46,531
-Chip   both levels    1       313,000 (estimate)  144              492,571
+Slice  ``tfm_slice``  8       36,000 (estimate)   18               52,973
+Top    ``tfm_top``    1       25,000 (estimate)   none of its own  50,710
+Chip   both levels    1       313,000 (estimate)  144              474,494
 =====  =============  ======  ==================  ===============  ===============
 
 The instances placed over the die are counted by kind below, by ``make size`` from the final DEF of each
@@ -52,20 +51,21 @@ level. Logic is every instance but taps, fill, decap and macros.
 ==============  ======  =======  =========  ============  ==========  ===========  ======  ==============  ======  =========
 Part            Copies  Logic    Registers  Hold buffers  Clock tree  Other logic  Taps    Fill and decap  Macros  Placed
 ==============  ======  =======  =========  ============  ==========  ===========  ======  ==============  ======  =========
-Slice, one      1       55,755   8,692      6,942         518         39,603       5,021   68,792          18      129,586
-Slices, all     8       446,040  69,536     55,536        4,144       316,824      40,168  550,336         144     1,036,688
-Top, own cells  1       46,531   7,179      7,839         461         31,052       11,390  281,946         0       339,867
-Die             1       492,571  76,715     63,375        4,605       347,876      51,558  832,282         144     1,376,555
+Slice, one      1       52,973   8,692      3,814         536         39,931       5,021   70,010          18      128,022
+Slices, all     8       423,784  69,536     30,512        4,288         319,448      40,168  560,080         144     1,024,176
+Top, own cells  1       50,710   7,693      11,354        799         30,864       11,390  280,862         0       342,962
+Die             1       474,494  77,229     41,866        5,087         350,312      51,558  840,942         144     1,367,138
 ==============  ======  =======  =========  ============  ==========  ===========  ======  ==============  ======  =========
 
-The logic is 1.57 times the plan over the die, 1.55 times in a slice and 1.86 times in the top. Nothing was
+The logic is 1.52 times the plan over the die, 1.47 times in a slice and 2.03 times in the top. Nothing was
 padded or cut to come near the estimates, and ``LANES`` stays at 4, the only value that meets 256 cycles a
 row. The slice is larger than planned mainly through its sixteen real 16x16 multipliers, split over pipeline
 stages for the 714 ps clock, and the row transform's complex multiplier (about 36,000 cells in the depth
-unit at the first synthesis). As routed it also holds 6,942 hold buffers, most of them at the memory inputs
-(section 10.4). The top holds 7,839 hold buffers and about 17,900 repair buffers on the wires that cross the
-die between the margins, the channel and the slice pins, 3,300 of them in the pass-through alone. Fill and
-decap cells are 60% of the placed instances, because the flow fills every free site of the rows.
+unit at the first synthesis). As routed it also holds 3,814 hold buffers, most of them on its input ports
+and short register paths now that the memories are clocked early (section 10.4). The top holds 11,354 hold
+buffers, in chains that end at about 1,750 register inputs, chiefly of the row reduction, the pass-through
+stages and the A-scan receiver, and repair buffers on the wires that cross the die between the margins, the
+channel and the slice pins. Fill and decap cells are 62% of the placed instances, because the flow fills every free site of the rows.
 
 Each slice holds the macros below. Sizes are those of the platform's abstracts.
 

@@ -138,7 +138,7 @@ Top, ``--early build/tfm_top/placed.def`` at commit 9ad4119::
     PASS  sdc          24 of 24 items passed, 182 s
     SIGNOFF PARTIAL tfm_top (not signed off): 5 passed
 
-3 make signoff at commit 85370f1
+4 make signoff at commit 85370f1
 ================================
 
 ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` on the layouts of runs ``slice F1`` and ``top F1``:
