@@ -162,3 +162,115 @@ Every other check passed at both levels (slice 27, top 27, DRC included), and ev
 passed (own_checks.txt: floorplans, withdrawn macro, four-state reset, scan shift at both levels, flat timing,
 SLVT share, clock report, top drop 1.70%/1.75%, IR split). The slice fails only its drop budget by 0.016%
 at a memory clock driver, so the top's levels check fails with it; the top's ir row is a tool limitation.
+
+5 make signoff at commit 43a3765
+================================
+
+``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` in a clean checkout of commit 43a3765, on the
+layouts of runs ``slice F2`` and ``top F2``. A first attempt in that checkout, with ``--release`` and
+``--record`` together, built both levels from an empty build folder in 9 minutes and then stopped at the
+sign-off, which takes the two flags only in separate runs (``SIGNOFF ERROR: CI and releases compare figures
+with the record; write it in a run of your own``). The run below repeated it with ``--record`` alone on
+that build, whose stages were all up to date. The slice took 33 minutes and the top 82. Its figures are in
+``runs/signoff.csv``. Notes are left out, and the reasons of the pending row are cut short.
+
+Slice::
+
+    signoff 1.6d: tfm_slice (block, asap7); logs in build/signoff/tfm_slice
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 59 s
+    PASS  grid         7 of 7 items passed, 79 s
+    PASS  size         2 of 2 items passed, 80 s
+    PASS  structure    6 of 6 items passed, 88 s
+    PASS  design       14 of 14 items passed, 90 s
+    PASS  macros       15 of 15 items passed, 170 s
+    PASS  bench        8 of 8 items passed, 192 s
+    PASS  crossings    2 of 2 items passed, 204 s
+    PASS  coverage     3 of 3 items passed, 218 s
+    PASS  equiv        6 of 6 items passed, 219 s
+    PASS  electrical   13 of 13 items passed, 276 s
+    PASS  parasitics   3 of 3 items passed, 278 s
+    PASS  corners      11 of 11 items passed, 287 s
+    PASS  slack        36 of 36 items passed, 288 s
+    PASS  lvs          7 of 7 items passed, 379 s
+    PASS  exceptions   3 of 3 items passed, 677 s
+    PASS  constrained  19 of 19 items passed, 678 s
+    PASS  clocks       10 of 10 items passed, 678 s
+    PASS  sdc          22 of 22 items passed, 678 s
+    PASS  routing      6 of 6 items passed, 837 s
+    PASS  rtl          7 of 7 items passed, 854 s
+    PASS  gatesim      10 of 10 items passed, 1200 s
+    PASS  drc          3 of 3 items passed, 1280 s
+    PASS  mutants      2 of 2 items passed, 1321 s
+    PASS  power        3 of 3 items passed, 1601 s
+    PASS  ir           2 of 2 items passed, 1697 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tfm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top::
+
+    signoff 1.6d: tfm_top (block, asap7); logs in build/signoff/tfm_top
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 44 s
+    PASS  structure    7 of 7 items passed, 58 s
+    PASS  placement    4 of 4 items passed, 82 s
+    PASS  equiv        6 of 6 items passed, 128 s
+    PASS  design       14 of 14 items passed, 135 s
+    PASS  bench        17 of 17 items passed, 137 s
+    PASS  crossings    6 of 6 items passed, 140 s
+    PASS  coverage     3 of 3 items passed, 153 s
+    PASS  parasitics   3 of 3 items passed, 201 s
+    PASS  electrical   13 of 13 items passed, 201 s
+    PASS  corners      11 of 11 items passed, 204 s
+    PASS  slack        36 of 36 items passed, 204 s
+    PASS  rtl          6 of 6 items passed, 288 s
+    PASS  gatesim      24 of 24 items passed, 493 s
+    PASS  grid         7 of 7 items passed, 590 s
+    PASS  power        5 of 5 items passed, 704 s
+    PASS  macros       7 of 7 items passed, 729 s
+    PASS  mutants      2 of 2 items passed, 1112 s
+    PASS  exceptions   3 of 3 items passed, 1250 s
+    PASS  clocks       22 of 22 items passed, 1250 s
+    PASS  constrained  19 of 19 items passed, 1250 s
+    PASS  sdc          24 of 24 items passed, 1259 s
+    PASS  lvs          7 of 7 items passed, 1381 s
+    OPEN  ir           0 of 2 items passed, 1502 s
+            fail drop/VDD: 9.7446 % (at most 2), 68.2 mV at u_slice_5 (312.727, 92.832) [open: tool: the drop analysis feeds each slice at one node joined to the middle of its M5 pin shapes, so the slice' ...
+            fail drop/VSS: 9.3311 % (at most 2), 65.3 mV at u_slice_1 (313.217, 306.765) [open: tool: the drop analysis feeds each slice at one node joined to the middle of its M5 pin shapes, so the slice ...
+    PASS  routing      6 of 6 items passed, 2422 s
+    PASS  drc          3 of 3 items passed, 4657 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tfm_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Project checks, ``build/signoff/own_checks.txt``::
+
+    PASS  check-floorplan
+    PASS  check-top-floorplan
+    PASS  check-withdrawn
+    PASS  sim-xcheck
+    PASS  scan-slice
+    PASS  scan-top
+    PASS  check-flat-timing
+    PASS  check-slvt-share
+    PASS  check-clocks
+    PASS  check-top-drop
+    PASS  check-ir-split
+
+The slice is signed off. The top's only open check is ``ir``, whose ``tool:`` reason is in
+``signoff/pending``. Main figures: slice setup +2.0 ps at SS and hold +10.8 ps at FF, clock skew 26.1 ps,
+power 131.0 mW, drop 0.47% (VDD) and 0.61% (VSS); top setup +36.0 ps and hold +9.8 ps, clock skew 22.3 ps,
+power 1,068.2 mW, DRC 0 judged markers on 640 of 3,200 windows. The project's own top drop check read 1.70%
+(VDD) and 1.75% (VSS), the IR split 2.17% and 2.35%, and flat timing +18.9 ps setup at SS and +10.1 ps hold
+at FF.
