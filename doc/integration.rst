@@ -186,9 +186,9 @@ clock pins lead the mean of the slice's registers by 21.1 to 82.5 ps at SS, 11.9
 to 46.1 ps at FF.
 
 The timing views hold the trees as minimum and maximum clock tree paths. For an input edge of 0 ps the
-slice's view of run ``slice F2`` gives 203 to 305 ps at SS. The top's views in the build were last written
-from run ``top F1`` and give 463 to 569 ps at SS for its ``core_clk``. The release run writes both again from
-the layouts of section 1.
+slice's view of run ``slice F2`` gives 203 to 305 ps at SS, and the top's view of run ``top F2`` gives 457 to
+571 ps at SS for its ``core_clk``. Both come from the hand-off written at commit 0973194 from the
+databases of section 1.
 
 5 Port budgets
 ==============
@@ -217,9 +217,8 @@ Each minimum delay is 0, so hold is checked against a partner that changes right
 resets are asynchronous. Each is bounded to 714 ps from its pin to the first stage of its synchroniser and has
 no hold check. As the flow times it after the ECO step, with the slices' views, run ``top F2`` meets setup at
 every corner, by 29.5 ps at SS, and hold by 10.1 ps at FF. The slice's timing views of run ``slice F2`` give
-``core_clk`` a minimum period of 695.1 ps at SS (509.4 ps at TT, 411.3 ps at FF). The top's views in the
-build, written from run ``top F1``, give 669.1 ps at SS (481.8 ps at TT, 389.1 ps at FF), and the release run
-writes them again from ``top F2``.
+``core_clk`` a minimum period of 695.1 ps at SS (509.4 ps at TT, 411.3 ps at FF). The top's views of run ``top F2``
+give 672.0 ps at SS (480.0 ps at TT, 382.6 ps at FF).
 
 Inside the block each slice keeps at most 214 ps of the period between a port and its register, and the
 top at least 500 ps (Specification, section 10.1). That split matters only for flat timing of the
@@ -335,10 +334,10 @@ for the sign-off's figure, which is listed in ``signoff/pending`` with that reas
 7.3 Power
 ---------
 
-The power figures come from the whole sign-off runs at commit 85370f1, on the layouts of runs ``slice F1`` and
-``top F1``, because no power figure has been taken from the layouts of section 1 yet. The top's run gave
-1,071.0 mW for the block in the workload run at TT, with each slice at 131.3 mW, of which 100.1 mW is in its
-memories. The top's drop figures of section 7.2 rest on the same 131.3 mW a slice. The memories' power comes
+The power figures come from the whole sign-off runs at commit 43a3765, on the layouts of section 1. The
+top's run gave 1,068.2 mW for the block in the workload run at TT, with each slice at 131.0 mW, of which
+100.1 mW is in its memories. The top's drop figures of section 7.2 take 131.3 mW a slice, the figure of the
+earlier slice run, which is 0.2% above this one. The memories' power comes
 from their typical views at every corner, so these figures and the drop that follows from them are estimates.
 
 8 Scan
