@@ -38,3 +38,15 @@ top F1                     top    ECO           +39.6    0        +10.0    none 
 slice F2                   slice  ECO           +10.9    0        +11.0    none       0      128,022     closure
 top F2                     top    ECO           +29.5    0        +10.1    none       0      342,970     closure
 =========================  =====  ============  =======  =======  =======  =========  =====  ==========  =========
+
+The whole sign-off runs are listed below. Their lines are in ``signoff_excerpts.rst`` and the figures of
+the latest recorded one in ``signoff.csv``.
+
+==========================  =======  =========  ===================================  ====================
+Run                         Commit   Layouts    Verdicts                             Excerpts section
+==========================  =======  =========  ===================================  ====================
+slice, first pass           9ad4119  slice E2   slice FAIL (sdc)                     1
+top, first pass             9ad4119  top E1     top FAIL, 18 passed                  2
+make signoff                85370f1  F1         slice FAIL (ir), top FAIL (levels)   4
+make signoff                43a3765  F2         slice PASS, top OPEN (ir, tool:)     5
+==========================  =======  =========  ===================================  ====================

@@ -6,8 +6,8 @@ Sign-off report excerpts
 ==================
 
 The slice's whole run, ``signoff run signoff/tfm_slice.toml -j 6 --record``, read the routed slice of run
-``slice E2``, which the committed flow rebuilds unchanged at commit 9ad4119. Its figures are in
-``runs/signoff.csv``. The lines below are copied from its output; notes are left out but for a few.
+``slice E2``, which the committed flow rebuilds unchanged at commit 9ad4119. It wrote its figures to
+``runs/signoff.csv``, which later recorded runs have written over. The lines below are copied from its output; notes are left out but for a few.
 
 ::
 
