@@ -274,3 +274,52 @@ power 131.0 mW, drop 0.47% (VDD) and 0.61% (VSS); top setup +36.0 ps and hold +9
 power 1,068.2 mW, DRC 0 judged markers on 640 of 3,200 windows. The project's own top drop check read 1.70%
 (VDD) and 1.75% (VSS), the IR split 2.17% and 2.35%, and flat timing +18.9 ps setup at SS and +10.1 ps hold
 at FF.
+
+6 Release run of the slice
+==========================
+
+``signoff run signoff/tfm_slice.toml --release -j 11`` in the checkout of section 5, brought to commit
+d1fded4, which changes only documents and the record. It read the build of section 5. The release bars leave nothing open and compare the run's figures with the record of section 5. The run took
+31 minutes. Notes are left out.
+
+::
+
+    signoff 1.6d: tfm_slice (block, asap7); logs in build/signoff/tfm_slice.release
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 51 s
+    PASS  grid         7 of 7 items passed, 74 s
+    PASS  size         2 of 2 items passed, 81 s
+    PASS  design       14 of 14 items passed, 82 s
+    PASS  structure    6 of 6 items passed, 93 s
+    PASS  crossings    2 of 2 items passed, 226 s
+    PASS  coverage     3 of 3 items passed, 293 s
+    PASS  equiv        6 of 6 items passed, 296 s
+    PASS  bench        8 of 8 items passed, 303 s
+    PASS  parasitics   3 of 3 items passed, 307 s
+    PASS  electrical   13 of 13 items passed, 308 s
+    PASS  slack        36 of 36 items passed, 319 s
+    PASS  corners      11 of 11 items passed, 320 s
+    PASS  lvs          7 of 7 items passed, 433 s
+    PASS  macros       15 of 15 items passed, 533 s
+    PASS  exceptions   3 of 3 items passed, 838 s
+    PASS  constrained  19 of 19 items passed, 839 s
+    PASS  clocks       10 of 10 items passed, 839 s
+    PASS  sdc          22 of 22 items passed, 839 s
+    PASS  routing      6 of 6 items passed, 1077 s
+    PASS  gatesim      10 of 10 items passed, 1402 s
+    PASS  rtl          7 of 7 items passed, 1481 s
+    PASS  drc          3 of 3 items passed, 1595 s
+    PASS  mutants      2 of 2 items passed, 1613 s
+    PASS  power        3 of 3 items passed, 1702 s
+    PASS  ir           2 of 2 items passed, 1827 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tfm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The slice passes under the release bars. The top's release run has not been made: it takes about 82
+minutes, and the release bars fail any open item, so it would fail on its ``ir`` row.
