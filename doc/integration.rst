@@ -13,8 +13,10 @@ its south edge. It runs on one supply and three asynchronous clocks. Its ports a
 Interface document.
 
 Measured figures in these notes come from the routed databases of the flow at commit 43a3765, runs
-``slice F2`` and ``top F2`` of the run table, unless another source or run is named. The release run
-rebuilds the same commit.
+``slice F2`` and ``top F2`` of the run table, unless another source or run is named. The release build at
+commit f39b7c8 rebuilt these layouts from RTL in an empty build folder with the same RTL and layout
+scripts; every figure that its sign-off runs recorded equals that of 43a3765, and ``make handoff`` wrote
+the delivered views from it (Sign-off report excerpts, sections 7 and 8).
 
 2 Hand-off views
 ================

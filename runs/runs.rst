@@ -40,7 +40,9 @@ top F2                     top    ECO           +29.5    0        +10.1    none 
 =========================  =====  ============  =======  =======  =======  =========  =====  ==========  =========
 
 The whole sign-off runs are listed below. Their lines are in ``signoff_excerpts.rst`` and the figures of
-the latest recorded one in ``signoff.csv``.
+the latest recorded one in ``signoff.csv``. The run of
+section 7 rebuilt the layouts from RTL in an empty build folder; every figure that it recorded equals that
+of section 5.
 
 ==========================  =======  =========  ===================================  ====================
 Run                         Commit   Layouts    Verdicts                             Excerpts section
@@ -49,4 +51,7 @@ slice, first pass           9ad4119  slice E2   slice FAIL (sdc)                
 top, first pass             9ad4119  top E1     top FAIL, 18 passed                  2
 make signoff                85370f1  F1         slice FAIL (ir), top FAIL (levels)   4
 make signoff                43a3765  F2         slice PASS, top OPEN (ir, tool:)     5
+slice --release             d1fded4  F2         slice PASS, record compared          6
+make signoff, empty build   f39b7c8  F2 again   slice PASS, top OPEN (ir, tool:)     7
+--release, both levels      f39b7c8  F2 again   slice PASS, top FAIL (ir, tool:)     8
 ==========================  =======  =========  ===================================  ====================

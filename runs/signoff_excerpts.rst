@@ -323,3 +323,202 @@ d1fded4, which changes only documents and the record. It read the build of secti
 
 The slice passes under the release bars. The top's release run has not been made: it takes about 82
 minutes, and the release bars fail any open item, so it would fail on its ``ir`` row.
+
+7 make signoff at commit f39b7c8 from an empty build folder
+===========================================================
+
+``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` in a clean checkout of commit f39b7c8 with an empty
+build folder, on a newly installed machine (Debian 13, the same sign-off and flow tool versions as
+section 5). The RTL, constraints and layout scripts are those of commit 43a3765, since the commits between
+change only documents and records. Both levels were rebuilt from RTL to GDS with their ECOs in 4 minutes,
+the slice sign-off then took 14 minutes and the top's 32, beside the top DRC run on seed 3
+(``drc_seeds.rst``). The whole target took 52 minutes. The record it wrote equals ``runs/signoff.csv`` of
+section 5 in every figure, so the layouts were rebuilt exactly. The ``ir`` row was tried again in this run and
+reads as in section 5. Notes are left out, and the reasons of the pending row are cut short.
+
+Slice::
+
+    signoff 1.6d: tfm_slice (block, asap7); logs in build/signoff/tfm_slice
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 15 s
+    PASS  size         2 of 2 items passed, 22 s
+    PASS  structure    6 of 6 items passed, 24 s
+    PASS  grid         7 of 7 items passed, 26 s
+    PASS  crossings    2 of 2 items passed, 56 s
+    PASS  design       14 of 14 items passed, 67 s
+    PASS  equiv        6 of 6 items passed, 73 s
+    PASS  parasitics   3 of 3 items passed, 94 s
+    PASS  electrical   13 of 13 items passed, 95 s
+    PASS  slack        36 of 36 items passed, 97 s
+    PASS  corners      11 of 11 items passed, 101 s
+    PASS  coverage     3 of 3 items passed, 103 s
+    PASS  macros       15 of 15 items passed, 110 s
+    PASS  bench        8 of 8 items passed, 110 s
+    PASS  lvs          7 of 7 items passed, 134 s
+    PASS  routing      6 of 6 items passed, 303 s
+    PASS  exceptions   3 of 3 items passed, 340 s
+    PASS  clocks       10 of 10 items passed, 341 s
+    PASS  constrained  19 of 19 items passed, 341 s
+    PASS  sdc          22 of 22 items passed, 341 s
+    PASS  rtl          7 of 7 items passed, 470 s
+    PASS  drc          3 of 3 items passed, 569 s
+    PASS  gatesim      10 of 10 items passed, 650 s
+    PASS  mutants      2 of 2 items passed, 681 s
+    PASS  power        3 of 3 items passed, 793 s
+    PASS  ir           2 of 2 items passed, 843 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tfm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top::
+
+    signoff 1.6d: tfm_top (block, asap7); logs in build/signoff/tfm_top
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 24 s
+    PASS  structure    7 of 7 items passed, 28 s
+    PASS  placement    4 of 4 items passed, 45 s
+    PASS  equiv        6 of 6 items passed, 56 s
+    PASS  crossings    6 of 6 items passed, 57 s
+    PASS  design       14 of 14 items passed, 65 s
+    PASS  coverage     3 of 3 items passed, 89 s
+    PASS  rtl          6 of 6 items passed, 92 s
+    PASS  bench        17 of 17 items passed, 93 s
+    PASS  parasitics   3 of 3 items passed, 95 s
+    PASS  electrical   13 of 13 items passed, 95 s
+    PASS  slack        36 of 36 items passed, 97 s
+    PASS  corners      11 of 11 items passed, 97 s
+    PASS  grid         7 of 7 items passed, 241 s
+    PASS  macros       7 of 7 items passed, 265 s
+    PASS  gatesim      24 of 24 items passed, 270 s
+    PASS  power        5 of 5 items passed, 316 s
+    PASS  lvs          7 of 7 items passed, 541 s
+    PASS  exceptions   3 of 3 items passed, 625 s
+    PASS  clocks       22 of 22 items passed, 626 s
+    PASS  constrained  19 of 19 items passed, 627 s
+    PASS  sdc          24 of 24 items passed, 634 s
+    PASS  mutants      2 of 2 items passed, 729 s
+    OPEN  ir           0 of 2 items passed, 1162 s
+            fail drop/VDD: 9.7446 % (at most 2), 68.2 mV at u_slice_5 (312.727, 92.832) [open: tool: ...
+            fail drop/VSS: 9.3311 % (at most 2), 65.3 mV at u_slice_1 (313.217, 306.765) [open: tool: ...
+    PASS  routing      6 of 6 items passed, 1353 s
+    PASS  drc          3 of 3 items passed, 1899 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tfm_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  sim-xcheck
+    PASS  scan-slice
+    PASS  scan-top
+
+Project checks, ``build/signoff/own_checks.txt``: all 11 PASS (check-floorplan, check-top-floorplan,
+check-withdrawn, sim-xcheck, scan-slice, scan-top, check-flat-timing, check-slvt-share, check-clocks,
+check-top-drop, check-ir-split). The top drop check read 1.70% (VDD) and 1.75% (VSS), the IR split 2.17%
+and 2.35%, flat timing +18.9 ps setup at SS and +10.1 ps hold at FF, and the SLVT share 11.38%.
+
+Flat timing loads SS and FF in one session. As a cross-check of that, a scratch copy of
+``flow/flat_timing.tcl`` was run on the same build with one corner a session, in mode ``func``: SS setup
++18.9 ps and hold +29.7 ps, FF setup +148.9 ps and hold +10.1 ps, against +18.9, +29.7, +149.0 and +10.1 ps
+with both corners loaded. The fast corner's hold is the same either way.
+
+8 Release 1.0 runs
+==================
+
+``signoff run signoff/NAME.toml --release -j 12 --out build/signoff/NAME.release`` at each level, one after
+the other, in the checkout and on the build of section 7 (commit f39b7c8), after its ``make signoff``. The
+release bars leave nothing open and compare the run's figures with ``runs/signoff.csv``. The slice took
+13 minutes and the top 28, beside the top DRC run on seed 3. Notes are left out.
+
+Slice::
+
+    signoff 1.6d: tfm_slice (block, asap7); logs in build/signoff/tfm_slice.release
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 27 s
+    PASS  size         2 of 2 items passed, 33 s
+    PASS  structure    6 of 6 items passed, 35 s
+    PASS  grid         7 of 7 items passed, 45 s
+    PASS  crossings    2 of 2 items passed, 71 s
+    PASS  bench        8 of 8 items passed, 81 s
+    PASS  design       14 of 14 items passed, 83 s
+    PASS  macros       15 of 15 items passed, 87 s
+    PASS  coverage     3 of 3 items passed, 87 s
+    PASS  equiv        6 of 6 items passed, 88 s
+    PASS  parasitics   3 of 3 items passed, 107 s
+    PASS  electrical   13 of 13 items passed, 108 s
+    PASS  corners      11 of 11 items passed, 109 s
+    PASS  slack        36 of 36 items passed, 109 s
+    PASS  lvs          7 of 7 items passed, 153 s
+    PASS  routing      6 of 6 items passed, 212 s
+    PASS  exceptions   3 of 3 items passed, 278 s
+    PASS  constrained  19 of 19 items passed, 278 s
+    PASS  clocks       10 of 10 items passed, 278 s
+    PASS  sdc          22 of 22 items passed, 278 s
+    PASS  rtl          7 of 7 items passed, 337 s
+    PASS  drc          3 of 3 items passed, 565 s
+    PASS  gatesim      10 of 10 items passed, 587 s
+    PASS  mutants      2 of 2 items passed, 614 s
+    PASS  power        3 of 3 items passed, 735 s
+    PASS  ir           2 of 2 items passed, 793 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tfm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top::
+
+    signoff 1.6d: tfm_top (block, asap7); logs in build/signoff/tfm_top.release
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  structure    7 of 7 items passed, 34 s
+    PASS  placement    4 of 4 items passed, 58 s
+    PASS  crossings    6 of 6 items passed, 64 s
+    PASS  equiv        6 of 6 items passed, 77 s
+    PASS  design       14 of 14 items passed, 78 s
+    PASS  bench        17 of 17 items passed, 82 s
+    PASS  coverage     3 of 3 items passed, 82 s
+    PASS  parasitics   3 of 3 items passed, 97 s
+    PASS  electrical   13 of 13 items passed, 98 s
+    PASS  rtl          6 of 6 items passed, 99 s
+    PASS  slack        36 of 36 items passed, 99 s
+    PASS  corners      11 of 11 items passed, 100 s
+    PASS  grid         7 of 7 items passed, 225 s
+    PASS  macros       7 of 7 items passed, 241 s
+    PASS  gatesim      24 of 24 items passed, 248 s
+    PASS  power        5 of 5 items passed, 289 s
+    PASS  clocks       22 of 22 items passed, 397 s
+    PASS  constrained  19 of 19 items passed, 397 s
+    PASS  exceptions   3 of 3 items passed, 397 s
+    PASS  sdc          24 of 24 items passed, 402 s
+    PASS  lvs          7 of 7 items passed, 498 s
+    FAIL  ir           0 of 2 items passed, 610 s
+            fail drop/VDD: 9.7446 % (at most 2), 68.2 mV at u_slice_5 (312.727, 92.832) [open: tool: ...
+            fail drop/VSS: 9.3311 % (at most 2), 65.3 mV at u_slice_1 (313.217, 306.765) [open: tool: ...
+    PASS  mutants      2 of 2 items passed, 638 s
+    PASS  routing      6 of 6 items passed, 880 s
+    PASS  drc          3 of 3 items passed, 1699 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL tfm_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The slice is signed off under the release bars. The top fails them on ``ir`` alone: the release bars fail
+an item that the pending list holds open, and the row's ``tool:`` reason (``signoff/pending``) stands,
+with the project's own drop check in its place (1.70% VDD and 1.75% VSS against 2.0%, section 7). Its
+other 29 checks pass, the record among them. The release goes ahead from this routed database, and the top
+is not signed off. ``make handoff`` wrote the hand-off views from this build.
