@@ -57,8 +57,8 @@ R12  A core reset in mid-row cuts the image  minor     ``core_rst_n`` also reset
 R13  About 220 nets between the lanes and    serious   East-west routing gap in each     slice flow, global
      the slice centre must cross a 4-um                inner macro column, A-scan        and detailed route
      strip under M5                                    macros facing column 4; closed
-                                                       with a 17.184 um gap, since about
-                                                       430 nets cross, not 220
+                                                       with a 17.184 um gap, since
+                                                       about 430 nets cross, not 220
 R14  The 2:1 outline leaves a channel of 0   serious   Channel set by the top's needs,   top flow, placement
      to 10 um                                          margins take the rest             and global route
 R15  The slice port split ignores insertion  minor     Slice views carry the insertion   flat timing, slow

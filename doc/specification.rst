@@ -52,9 +52,9 @@ level. Logic is every instance but taps, fill, decap and macros.
 Part            Copies  Logic    Registers  Hold buffers  Clock tree  Other logic  Taps    Fill and decap  Macros  Placed
 ==============  ======  =======  =========  ============  ==========  ===========  ======  ==============  ======  =========
 Slice, one      1       52,973   8,692      3,814         536         39,931       5,021   70,010          18      128,022
-Slices, all     8       423,784  69,536     30,512        4,288         319,448      40,168  560,080         144     1,024,176
+Slices, all     8       423,784  69,536     30,512        4,288       319,448      40,168  560,080         144     1,024,176
 Top, own cells  1       50,710   7,693      11,354        799         30,864       11,390  280,862         0       342,962
-Die             1       474,494  77,229     41,866        5,087         350,312      51,558  840,942         144     1,367,138
+Die             1       474,494  77,229     41,866        5,087       350,312      51,558  840,942         144     1,367,138
 ==============  ======  =======  =========  ============  ==========  ===========  ======  ==============  ======  =========
 
 The logic is 1.52 times the plan over the die, 1.47 times in a slice and 2.03 times in the top. Nothing was

@@ -38,14 +38,14 @@ resized, nine moved by 0.76 um or less, no hold buffer sat on a clock net, and t
 under 0.1 ps. Leaf nets added a uniform 1 ps. The growth came from three trunk nets whose drivers and loads
 lay on opposite sides of a memory column:
 
-==========================  ========  ===========  ===========================================
-Net                         Straight  Routed       Wire delay after the tree, extracted, at
-                            um        um           global route (ps)
-==========================  ========  ===========  ===========================================
-``clknet_4_2_0_core_clk``   89        192          6.9, 32.0, 61.7
-``clknet_5_14__f_core_clk`` 44        165          6.7, 31.3, 67.2
-``clknet_6_0__f_core_clk``  37        217          17.6, 37.8, 87.7
-==========================  ========  ===========  ===========================================
+============================  ========  ===========  ===========================================
+Net                           Straight  Routed       Wire delay after the tree, extracted, at
+                              um        um           global route (ps)
+============================  ========  ===========  ===========================================
+``clknet_4_2_0_core_clk``     89        192          6.9, 32.0, 61.7
+``clknet_5_14__f_core_clk``   44        165          6.7, 31.3, 67.2
+``clknet_6_0__f_core_clk``    37        217          17.6, 37.8, 87.7
+============================  ========  ===========  ===========================================
 
 The tree builder and the estimates priced these wires straight through the 0.288 um clearance between two
 stacked memories, where no track can be used, and the router took them round through the routing gap. The
@@ -251,3 +251,35 @@ round to run and none was undone. With the earlier slice it had read +32.6 ps an
 The slice drove ``scan_out[0]`` from a buffer beside the chain's last flop, 38 um from the pin, whose wire went
 round the A-scan macros through the routing gap; the top saw 0.36 ns of slew at the pin. The buffer of every
 scan output now stands at its pin, at both levels, and the top's electrical check passes.
+
+2.6 Placement timing of the top (``flow_top_wns_ps``, trial not adopted)
+------------------------------------------------------------------------
+
+The project's flow check reads the top's placement report, which times core_clk with ideal clocks. There
+the worst path runs from ``u_slice_0/core_clk`` to ``scan_out[11]`` at -135.5 ps (it needs 849.5 ps): the
+slice's Liberty view counts its own clock insertion, 305.2 ps at SS (the clock pin's
+``max_clock_tree_path``), into each clock-to-output arc, while the slice pin is clocked at 0 ps. After the
+tree clocks each slice pin early by that insertion, the routed top meets +29.5 ps.
+
+One trial was made after the release runs, in a scratch copy of the build, to see what placement timing
+would read with that lead modelled: ``flow/top/place.tcl`` with ``set_clock_latency -clock core_clk
+-305.2`` on each slice's ``core_clk`` pin ahead of repair. Only the top's placement stage was rebuilt.
+
+==========================  ===================================  =========================================
+Figure at placement (SS)    As built (run top F2)                Trial, slice pins led by 305.2 ps
+==========================  ===================================  =========================================
+Worst setup slack           -135.5 ps, ``u_slice_0`` to          -78.9 ps, ``u_ascan_rx`` chain end to
+                            ``scan_out[11]``                     ``scan_out[96]``
+Worst hold slack            +11.5 ps                             -164.9 ps (not repaired at placement)
+==========================  ===================================  =========================================
+
+The slices' scan outputs no longer bind in the trial. The worst path becomes the top's own chain that ends
+in the A-scan receiver in the west margin: its last register stands at x = 18.8 um and its port
+``scan_out[96]`` at x = 793.4 um on the south edge, so 12 buffers and the scan gate carry it across the
+die, with four segments of 105 to 118 ps each. The tree stage's repair closes it
+today. The trial's hold figure is pessimistic: hold uses the view's ``min_clock_tree_path`` (203.3 ps),
+so a lead of the maximum makes each slice output about 100 ps early. A lead that is right for both checks
+needs one latency for setup and one for hold. The trial changes the top's layout, so it was not taken into
+release 1.0, whose runs had been made; the row stays in ``signoff/pending`` with this diagnosis. A fix
+would take the lead from each corner's view for setup and hold apart and end the top's chains near their
+ports.

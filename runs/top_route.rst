@@ -1,6 +1,6 @@
-=========================================
+===========================================
 Top clock trees, routing and ECO (T1 to E1)
-=========================================
+===========================================
 
 1 Runs
 ======
