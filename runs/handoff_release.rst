@@ -1,0 +1,38 @@
+==================================
+Hand-off views of release 1.0
+==================================
+
+The list below is the ``SHA256SUMS`` file that ``make handoff`` (``flow/handoff.mk``) wrote into
+``build/handoff`` on the release build at commit f39b7c8 (Sign-off report excerpts, sections 7 and 8),
+copied here unchanged in the literal block. It lets a later build be compared with the views that were
+handed over: ``cd build/handoff && sha256sum -c`` on a copy of the block's lines. The hand-off notes
+(``README.rst`` of the hand-off) name the commit they were built from, so their checksum changes with it;
+the other views depend only on the RTL, constraints and layout scripts.
+
+::
+
+    4f5797e11dc720cf3aeb7f7d71113a49328e10fdac468c635cfb8fca5e4c1888  ./README.rst
+    1066dff39fdf018a046c448a562c9845b732f70e8dc5ef7de7e34ff32950a144  ./bank_map.csv
+    f3f9a6ad2d5b15948579bfad418394266ee3f3e2795b78e1493301ca591f4912  ./size.rpt
+    01dd13c17d61550d6f27b6ed376836815e8c634dda05f0300b694311d577174b  ./tfm_slice/tfm_slice.FF.lib
+    89bc8bc47f3c694a6e801a7380dcccf8b22eea960e388ebb4d3258bb43092a31  ./tfm_slice/tfm_slice.SS.lib
+    c29dd158c46adaafbfb872b4997a9f25a1a683e2ba52f091626b5f5717765077  ./tfm_slice/tfm_slice.TT.lib
+    ac954b7f01d3353f9ce6c87e1a230c681c6c9148cf1e1cd5831a5244bc2066f8  ./tfm_slice/tfm_slice.def
+    334499827e1a07206940f1e7b1c8292463491d7385ae6098c50255b14dc8a7be  ./tfm_slice/tfm_slice.func.sdc
+    0a52391706c9d439d794ee9007054f0009b269a47c6617f6297cca7e1fddfc5d  ./tfm_slice/tfm_slice.gds
+    156fee7d068d332e0706a242d1a0dea81fbd9d3227bf622363f57cc592d7a58b  ./tfm_slice/tfm_slice.lef
+    714c38a19bd8d3e3a42c23f5f33cd013316a1f9105f45160fa35f46236ae0fc9  ./tfm_slice/tfm_slice.shift.sdc
+    f9da7948ec52ab93950ec1492285a654bce9a76772ebf4475f2ed24ce72e7f78  ./tfm_slice/tfm_slice.spef
+    4f0f50b7cccd9974a66cb21aebcf37508fefa414eb3da21476febf4eb4afd69f  ./tfm_slice/tfm_slice.v
+    29a476d9335d44e0a961eb5c172e06543d3d0091d47d4582cd9b1bd4d5456fda  ./tfm_top/pins.csv
+    06b1e8801851f78b486ad0a78f211b1b107fcb3d0d2f817f10bb12883fc1a50c  ./tfm_top/pins.rst
+    d26d49c3e900c3ebb807f62f3f54996eb536b326e2a07b03a97db38a99a443a0  ./tfm_top/tfm_top.FF.lib
+    7518c64ae0d77470dc88e2ec0e28592ec45c7352fb1455b844e920e666b92249  ./tfm_top/tfm_top.SS.lib
+    7688c52302726ae6f8b876b17217e1d0dbccfa06ac1533221fd80d308025176d  ./tfm_top/tfm_top.TT.lib
+    bd8f35c83a173a186064cc5d884aa15d11941e778bde4302b93696fb11d81bc8  ./tfm_top/tfm_top.def
+    1c415764de37d414f899cf33c0a97a5ca40e3d54e86b2341726eca99cbf2ed70  ./tfm_top/tfm_top.func.sdc
+    5a160e21791e66e2787fc80e96f03329fd5ccc59f2e6fbcee23a26cfeb728fa8  ./tfm_top/tfm_top.gds
+    8d145c83f522a42f6af2c4504ad0d041bac4a0865ecd16a9f3b78a748e3701c8  ./tfm_top/tfm_top.lef
+    e7218c3c2132141123816959848a055665135a33028ab45cf6654284239eba41  ./tfm_top/tfm_top.shift.sdc
+    0ace634e5255e7a3ae6ec7385fe5d2da26ec51456f686583bb8129c4c826b828  ./tfm_top/tfm_top.spef
+    ae7f317cdd510a46f9d7cb09d4cfa7169d4b1aa184c6e1d9809d55434102b074  ./tfm_top/tfm_top.v
