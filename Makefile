@@ -103,7 +103,7 @@ SLICE_ROUTE   := flow/slice/corners.tcl $(SLICE_SDC) $(TECH_FILES)
 
 cts-slice: place-slice
 	$(STAGE) $(SLICE_DIR)/cts.stamp \
-	  --in $(SLICE_DIR)/place.$(PNR_DB) flow/slice/cts.tcl $(SLICE_ROUTE) \
+	  --in $(SLICE_DIR)/place.$(PNR_DB) flow/slice/cts.tcl flow/scan_reorder.tcl $(SLICE_ROUTE) \
 	  --out $(SLICE_DIR)/cts.def $(SLICE_DIR)/cts.$(PNR_DB) \
 	  -- $(call pnr_run,flow/slice/cts.tcl,$(SLICE_DIR),$(SLICE_DIR)/cts.log)
 
@@ -115,7 +115,7 @@ route-slice: cts-slice
 
 eco-slice: route-slice
 	$(STAGE) $(SLICE_DIR)/eco.stamp \
-	  --in $(SLICE_DIR)/route.$(PNR_DB) flow/slice/eco.tcl $(SLICE_ROUTE) \
+	  --in $(SLICE_DIR)/route.$(PNR_DB) flow/slice/eco.tcl flow/reroute.tcl $(SLICE_ROUTE) \
 	  --out $(SLICE_DIR)/eco.def $(SLICE_DIR)/eco.$(PNR_DB) \
 	  -- $(let THREADS,$(ROUTE_THREADS),$(call pnr_run,flow/slice/eco.tcl,$(SLICE_DIR),$(SLICE_DIR)/eco.log))
 
@@ -175,6 +175,7 @@ include flow/handoff.mk
 include flow/ci.mk
 include flow/scan.mk
 include flow/checks.mk
+include flow/measure.mk
 
 # ----------------------------------------------------------------------------
 # Final netlists and equivalence

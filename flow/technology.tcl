@@ -71,3 +71,15 @@ set dont_use_cells {
   SDF* ICG*
   DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL*
 }
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+# The fractional pattern above also bars the library's hold buffers. Hold
+# repair stages free them again, since each gives the delay of several
+# BUFx2 in one instance.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Hold slack kept past the uncertainty at every repair, from the gaps
+# measured on release 1.0 (specification, section 10.6)
+set hold_margin 3

@@ -14,6 +14,7 @@ read_db $results/place.odb
 read_sdc constraints/tfm_slice.func.sdc
 source $rc_file
 set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
 set_routing_layers -signal M2-M5 -clock M2-M5
 
 # The platform prices clock wires at 51 ohm/um, and M5, which carries the
@@ -350,6 +351,12 @@ proc report_branches {label} {
 report_branches built
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+source flow/scan_reorder.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Port budgets on the built tree
 # ----------------------------------------------------------------------------
 # The input and output delays count from the mean register arrival, which
@@ -361,14 +368,10 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-# Hold is repaired 11 ps past the SDC's uncertainty: sign-off read
-# hold 6 ps below these estimates on a trial route, and flat timing at the
-# top reads it 4 to 6 ps worse again than the block alone.
 set setup_margin 5
-set hold_margin  11
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+hook_hold_repair $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

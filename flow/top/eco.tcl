@@ -15,6 +15,7 @@ read_sdc constraints/tfm_top.func.sdc
 set_propagated_clock [all_clocks]
 source $rc_file
 set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set rc_rules $platform_dir/rcx_patterns.rules
@@ -23,18 +24,17 @@ hook_extract $rc_rules
 # ----------------------------------------------------------------------------
 # Repair rounds
 # ----------------------------------------------------------------------------
-# As in the slice: a round runs where setup or hold lies within 10 ps of
-# its check, and the fillers make way for new cells first.
+# As in the slice: a round runs where setup lies within 10 ps of its check
+# or hold under the hold margin, and the fillers make way for new cells first.
 set setup_floor 10
-set hold_floor  10
 set setup_before [corner_slack SS max]
 set hold_before  [expr {min([corner_slack SS min], [corner_slack FF min])}]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 set rounds 0
-if {$setup_before < $setup_floor || $hold_before < $hold_floor} {
+if {$setup_before < $setup_floor || $hold_before < $hold_margin} {
   remove_fillers
-  hook_routed_repair 5 $setup_floor [expr {$hold_floor + 1}] $rc_rules $results/eco_drc.rpt
+  hook_routed_repair 5 $setup_floor $hold_margin $rc_rules $results/eco_drc.rpt
   filler_placement [top_fillers]
   global_connect
   check_placement -verbose
@@ -42,6 +42,14 @@ if {$setup_before < $setup_floor || $hold_before < $hold_floor} {
 } else {
   puts "eco: timing met on extracted wires, nothing to repair"
 }
+
+# ----------------------------------------------------------------------------
+# Router markers
+# ----------------------------------------------------------------------------
+source flow/reroute.tcl
+hook_check_routes $results/eco_drc.rpt
+set rerouted [reroute_marked $results/eco_drc.rpt $results/eco_drc.rpt]
+puts "eco: [llength $rerouted] nets routed again for router markers"
 
 write_def $results/eco.def
 write_db $results/eco.odb
@@ -58,6 +66,7 @@ set report [open $results/eco.rpt w]
 write_top_figures $report
 write_top_route_figures $report $results/eco_drc.rpt ""
 puts $report [format "eco_rounds              %d" $rounds]
+puts $report [format "eco_rerouted_nets       %d" [llength $rerouted]]
 puts $report [format "eco_setup_before_ps     %.1f" $setup_before]
 puts $report [format "eco_hold_before_ps      %.1f" $hold_before]
 close $report

@@ -19,6 +19,30 @@ read_db $results/pdn.odb
 read_sdc constraints/tfm_top.func.sdc
 source $rc_file
 
+# ----------------------------------------------------------------------------
+# Slice clock lead
+# ----------------------------------------------------------------------------
+# The tree will clock each slice pin early by the slice's own insertion,
+# which the view's arcs carry, so the pins are led by that much here, for
+# setup by the view's maximum clock tree path and for hold by its minimum.
+# Placement is timed at SS only.
+proc view_tree_path {lib kind} {
+  set stream [open $lib]
+  set text [read $stream]
+  close $stream
+  set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)}
+  if {![regexp [string map [list KIND $kind] $pattern] $text -> value]} {
+    error "place: no ${kind}_clock_tree_path in $lib"
+  }
+  return $value
+}
+set slice_clock_pins [get_pins u_slice_*/core_clk]
+set lead_setup [view_tree_path $::env(SLICE_LIB_SS) max]
+set lead_hold  [view_tree_path $::env(SLICE_LIB_SS) min]
+set_clock_latency -clock core_clk -max [expr {-$lead_setup}] $slice_clock_pins
+set_clock_latency -clock core_clk -min [expr {-$lead_hold}]  $slice_clock_pins
+puts [format "place: slice pins led by %.1f ps for setup and %.1f ps for hold" $lead_setup $lead_hold]
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use_cells
 

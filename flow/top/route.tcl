@@ -15,6 +15,7 @@ read_sdc constraints/tfm_top.func.sdc
 set_propagated_clock [all_clocks]
 source $rc_file
 set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -45,7 +46,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 3
-repair_timing -hold -hold_margin 11
+
+# Global routes read hold a few ps below extraction, so only misses are
+# mended here, and the ECO stage keeps the margin on extracted wires.
+hook_hold_repair 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
 

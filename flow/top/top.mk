@@ -66,7 +66,7 @@ TOP_ROUTE := flow/top/corners.tcl $(SLICE_LEF) $(SLICE_LIBS) $(TOP_SDC) $(TECH_F
 
 cts-top: place-top
 	$(STAGE) $(TOP_DIR)/cts.stamp \
-	  --in $(TOP_DIR)/placed.$(PNR_DB) flow/top/cts.tcl $(TOP_ROUTE) \
+	  --in $(TOP_DIR)/placed.$(PNR_DB) flow/top/cts.tcl flow/scan_reorder.tcl $(TOP_ROUTE) \
 	  --out $(TOP_DIR)/cts.def $(TOP_DIR)/cts.$(PNR_DB) $(TOP_DIR)/cts.rpt \
 	  -- $(call pnr_run,flow/top/cts.tcl,$(TOP_DIR),$(TOP_DIR)/cts.log,$(SLICE_VIEWS))
 
@@ -78,7 +78,7 @@ route-top: cts-top
 
 eco-top: route-top
 	$(STAGE) $(TOP_DIR)/eco.stamp \
-	  --in $(TOP_DIR)/route.$(PNR_DB) flow/top/eco.tcl $(TOP_ROUTE) \
+	  --in $(TOP_DIR)/route.$(PNR_DB) flow/top/eco.tcl flow/reroute.tcl $(TOP_ROUTE) \
 	  --out $(TOP_DIR)/eco.def $(TOP_DIR)/eco.$(PNR_DB) $(TOP_DIR)/eco.rpt \
 	  -- $(let THREADS,$(ROUTE_THREADS),$(call pnr_run,flow/top/eco.tcl,$(TOP_DIR),$(TOP_DIR)/eco.log,$(SLICE_VIEWS)))
 
