@@ -9,20 +9,9 @@
 # ----------------------------------------------------------------------------
 # The skew limit keeps the tree builder from trading skew for slack. The
 # cluster diameter keeps a leaf net from spanning a macro column.
-# Given nets, only their trees are built.
-proc hook_clock_tree {buffers root skew diameter {nets {}}} {
-  set only [expr {[llength $nets] ? [list -clk_nets $nets] : {}}]
+proc hook_clock_tree {buffers root skew diameter} {
   clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $skew -apply_ndr none \
-                       -sink_clustering_max_diameter $diameter {*}$only
-}
-
-# ----------------------------------------------------------------------------
-# Hold repair
-# ----------------------------------------------------------------------------
-# Ends are padded to the margin and no further: by default the repair aims
-# a few ps past it, and every stage then left hold 3 to 4 ps above its aim.
-proc hook_hold_repair {margin} {
-  repair_timing -hold -hold_margin $margin -hold_beyond 0
+                       -sink_clustering_max_diameter $diameter
 }
 
 # ----------------------------------------------------------------------------
