@@ -14,7 +14,6 @@ read_db $results/place.odb
 read_sdc constraints/tfm_slice.func.sdc
 source $rc_file
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 set_routing_layers -signal M2-M5 -clock M2-M5
 
 # The platform prices clock wires at 51 ohm/um, and M5, which carries the
@@ -371,7 +370,8 @@ estimate_parasitics -placement
 set setup_margin 5
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-hook_hold_repair $hold_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

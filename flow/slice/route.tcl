@@ -16,7 +16,6 @@ read_sdc constraints/tfm_slice.func.sdc
 set_propagated_clock [all_clocks]
 source $rc_file
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -45,6 +44,9 @@ if {[catch {global_route -congestion_report_file $congestion_file -verbose} mess
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
+# Hold is not repaired on global routes, which read it several ps below
+# extraction, so padding here went to ends that met. The ECO stage repairs
+# hold on extracted wires.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -52,10 +54,6 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 3
-
-# Global routes read hold a few ps below extraction, so only misses are
-# mended here, and the ECO stage keeps the margin on extracted wires.
-hook_hold_repair 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
 

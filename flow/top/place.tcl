@@ -519,6 +519,11 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# The scan stitch lifts case analysis so that repair_design sees scan_en.
+# Setup repair and the reports time the functional mode, in which scan_en
+# is 0 and the gated scan outputs are constant.
+set_case_analysis 0 [get_ports scan_en]
+
 # The margin of 1% of the period is kept for the clock tree and routing.
 set setup_margin 7
 repair_timing -setup -setup_margin $setup_margin
@@ -530,7 +535,9 @@ repair_timing -setup -setup_margin $setup_margin
 # so repair runs once more on the legal places.
 detailed_placement
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 

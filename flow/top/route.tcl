@@ -15,7 +15,6 @@ read_sdc constraints/tfm_top.func.sdc
 set_propagated_clock [all_clocks]
 source $rc_file
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -42,14 +41,13 @@ if {[catch {global_route -congestion_report_file $congestion_file -verbose} mess
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
+# Hold is not repaired on global routes, which read it several ps below
+# extraction, so padding here went to ends that met. The ECO stage repairs
+# hold on extracted wires.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 3
-
-# Global routes read hold a few ps below extraction, so only misses are
-# mended here, and the ECO stage keeps the margin on extracted wires.
-hook_hold_repair 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
 
