@@ -111,8 +111,9 @@ proc say {text} {
 # ----------------------------------------------------------------------------
 # Hold buffers by group
 # ----------------------------------------------------------------------------
+# Hold repair names its buffers hold, inside a unit's path too
 proc is_hold {inst} {
-  string match hold* [$inst getName]
+  regexp {(^|/)hold[0-9]} [$inst getName]
 }
 
 proc is_endpoint_iterm {iterm} {

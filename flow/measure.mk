@@ -37,3 +37,22 @@ hold-gap:
 	  --flat $(MEASURE_DIR)/hold_gap.flat.txt | tee $(MEASURE_DIR)/hold_gap.rpt
 
 .PHONY: hold-budget hold-gap
+
+# ----------------------------------------------------------------------------
+# Power by cell kind
+# ----------------------------------------------------------------------------
+# Sign-off's instance table at its power corner, and leakage at SS from the
+# routed databases
+LEAKAGE_CORNER ?= SS
+
+power-split:
+	mkdir -p $(MEASURE_DIR)
+	$(foreach level,slice top,\
+	  $(PYTHON) flow/power_split.py $(CI_OUT)/tfm_$(level)/power/instances.tsv > $(MEASURE_DIR)/power_split.$(level).rpt &&) true
+	$(call pnr_run,flow/leakage.tcl,$(MEASURE_DIR),$(MEASURE_DIR)/leakage.slice.log,\
+	  CORNER=$(LEAKAGE_CORNER) DB=$(SLICE_DIR)/final.$(PNR_DB))
+	$(call pnr_run,flow/leakage.tcl,$(MEASURE_DIR),$(MEASURE_DIR)/leakage.top.log,\
+	  CORNER=$(LEAKAGE_CORNER) DB=$(TOP_DIR)/final.$(PNR_DB) SLICE_LEF=$(SLICE_LEF) \
+	  SLICE_LIB=$(SLICE_DIR)/views/tfm_slice.$(LEAKAGE_CORNER).lib)
+
+.PHONY: power-split
