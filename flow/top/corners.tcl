@@ -57,7 +57,7 @@ proc write_top_figures {report} {
   set hold_buffers 0
   set unconnected_supply 0
   foreach inst $instances {
-    if {[string match hold* [$inst getName]]} {
+    if {[regexp {(^|/)hold[0-9]} [$inst getName]]} {
       incr hold_buffers
     }
     foreach iterm [$inst getITerms] {
