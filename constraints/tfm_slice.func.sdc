@@ -51,12 +51,9 @@ set status_outputs [get_ports {sts_busy sts_ready}]
 # Partial rows
 set row_outputs    [get_ports {row_valid row_last row_data[*]}]
 
-# The top launches every input from a register of its own after the
-# slice's reference register, so each group keeps three quarters of the
-# earliest arrival that the top gives it at FF (specification, section 10.6).
-foreach {ports earliest} [list $reset_inputs 40 $link_inputs 30 $turn_inputs 35 $config_inputs 40] {
-  set_input_delay {*}$outside -max 500       $ports
-  set_input_delay {*}$outside -min $earliest $ports
+foreach ports [list $reset_inputs $link_inputs $turn_inputs $config_inputs] {
+  set_input_delay {*}$outside -max 500 $ports
+  set_input_delay {*}$outside -min 0   $ports
 }
 foreach ports [list $turn_outputs $status_outputs $row_outputs] {
   set_output_delay {*}$outside -max 500 $ports
@@ -70,7 +67,7 @@ foreach ports [list $turn_outputs $status_outputs $row_outputs] {
 set scan_inputs    [get_ports {scan_in[*]}]
 set scan_outputs   [get_ports {scan_out[*]}]
 set_input_delay  {*}$outside -max 50 $scan_inputs
-set_input_delay  {*}$outside -min 60 $scan_inputs
+set_input_delay  {*}$outside -min 0  $scan_inputs
 set_output_delay {*}$outside -max 50 $scan_outputs
 set_output_delay {*}$outside -min 0  $scan_outputs
 

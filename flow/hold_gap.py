@@ -7,7 +7,10 @@
 Gives the hold slack that flat timing loses against each level timed alone
 (the slice with its port delays, the top with the slice's view), and the
 earliest arrival that the top gives each slice input, counted from the
-slice's reference register, by port group.
+slice's reference register, by port group. The slice session counts its
+inputs from their minimum input delay, so that arrival is given less it: a
+group whose figure is under 0 has a minimum input delay that the top does
+not give.
 """
 
 import argparse
@@ -106,7 +109,8 @@ def main():
         if best is None or credit < best[0]:
             groups[group] = (credit, copy, port)
     print()
-    print("Earliest arrival from the top at the slice inputs, FF, after the slice's reference clock (ps)")
+    print("Earliest arrival from the top at the slice inputs, FF, after the slice's reference clock,")
+    print("less the minimum input delay of the slice's constraints (ps)")
     print(f"{'Group':<32} {'Arrival':>8}  Where")
     for name, _ in PORT_GROUPS:
         if name not in groups:

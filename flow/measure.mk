@@ -20,7 +20,7 @@ hold-budget:
 	  $(call pnr_run,flow/hold_budget.tcl,$(MEASURE_DIR),$(MEASURE_DIR)/hold_shortfall.$(level).$(stage).log,\
 	    LEVEL=$(level) MODE=shortfall DB=$(BUILD)/tfm_$(level)/$(stage).$(PNR_DB) MARGIN=$(HOLD_MARGIN) \
 	    EST=$(if $(filter cts,$(stage)),placement,global) \
-	    REPORT=$(MEASURE_DIR)/hold_shortfall.$(level).$(stage).rpt $(SLICE_VIEWS)) &&) true
+	    REPORT=$(MEASURE_DIR)/hold_shortfall.$(level).$(stage).rpt $(SLICE_VIEWS)) &&)) true
 
 # ----------------------------------------------------------------------------
 # Hold gap between the views and flat timing

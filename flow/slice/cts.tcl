@@ -25,25 +25,21 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Input buffers
 # ----------------------------------------------------------------------------
-# Sign-off wants a buffer between each switching input and any gate, and a
-# few inputs reach gates directly after placement. Registers count as
-# buffered.
+# Sign-off wants a buffer between each switching input and any cell,
+# registers included, and repair must keep it. Release 1.0 met this only
+# through the hold buffers on its inputs.
 set port_buffer BUFx4_ASAP7_75t_L
+set input_buffers {}
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {[$port getIoType] ne "INPUT" || [$net getName] in {core_clk scan_en}} continue
-  set direct 0
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
-      set direct 1
-    }
-  }
-  if {$direct} {
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] \
-                  -buffer_name input_buffer -net_name input_net
-    puts "cts: buffer on input [$port getName]"
-  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  lappend input_buffers [get_full_name [insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+                                         -buffer_name input_buffer -net_name input_net]]
 }
+set_dont_touch [get_cells $input_buffers]
+puts "cts: [llength $input_buffers] inputs buffered"
 
 # ----------------------------------------------------------------------------
 # Register tree
