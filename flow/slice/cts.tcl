@@ -23,25 +23,6 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Input buffers
-# ----------------------------------------------------------------------------
-# Sign-off wants a buffer between each switching input and any cell,
-# registers included, and repair must keep it. Release 1.0 met this only
-# through the hold buffers on its inputs.
-set port_buffer BUFx4_ASAP7_75t_L
-set input_buffers {}
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {[$port getIoType] ne "INPUT" || [$net getName] in {core_clk scan_en}} continue
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-  lappend input_buffers [get_full_name [insert_buffer -buffer_cell $port_buffer -net [$net getName] \
-                                         -buffer_name input_buffer -net_name input_net]]
-}
-set_dont_touch [get_cells $input_buffers]
-puts "cts: [llength $input_buffers] inputs buffered"
-
-# ----------------------------------------------------------------------------
 # Register tree
 # ----------------------------------------------------------------------------
 # Leaf clusters are kept under 14 um across: wider ones spanned a macro
@@ -361,6 +342,33 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Input buffers
+# ----------------------------------------------------------------------------
+# Sign-off wants a buffer between each switching input and any cell,
+# registers included. Hold repair pads most inputs with buffers at the port,
+# so only the inputs that still drive other cells get one, after it, and
+# setup is repaired again for their delay.
+proc buffer_inputs {} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || [$net getName] in {core_clk scan_en}} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+      set master [[[lindex $loads 0] getInst] getMaster]
+      if {[get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} continue
+    }
+    lappend buffers [get_full_name [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] \
+                                     -buffer_name input_buffer -net_name input_net]]
+  }
+  if {[llength $buffers]} {
+    set_dont_touch [get_cells $buffers]
+  }
+  puts "cts: [llength $buffers] inputs buffered"
+}
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 set setup_margin 5
@@ -368,6 +376,8 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+buffer_inputs
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
