@@ -24,9 +24,11 @@ hook_extract $rc_rules
 # ----------------------------------------------------------------------------
 # Repair rounds
 # ----------------------------------------------------------------------------
-# As in the slice: a round runs where setup lies within 10 ps of its check
-# or hold under the hold margin, and the fillers make way for new cells first.
-set setup_floor 10
+# A round runs where setup lies within 25 ps of its check or hold under the
+# hold margin, and the fillers make way for new cells first. Flat timing
+# counts the port budgets from a reference register among the slices' too,
+# and read the image stream's input paths 18.7 ps below this session.
+set setup_floor 25
 set setup_before [corner_slack SS max]
 set hold_before  [expr {min([corner_slack SS min], [corner_slack FF min])}]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
