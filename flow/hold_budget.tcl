@@ -3,11 +3,12 @@
 # ============================================================================
 # Two measurements of one level, each in a session of its own:
 #   MODE=buffers    reads a stage's database and gives each hold buffer
-#                   (an instance whose name begins with "hold", as hold
-#                   repair names them) to the endpoint group that it pads.
-#   MODE=shortfall  reads the tree stage's database, takes its hold buffers
-#                   out again and times hold at FF on placement estimates,
-#                   which is what the tree stage's hold repair saw. For each
+#                   (an instance named hold, also inside a unit's path,
+#                   as hold repair names them) to the endpoint group that it pads.
+#   MODE=shortfall  reads a database, takes its hold buffers out again and
+#                   times hold at FF, on placement estimates as the tree
+#                   stage's repair saw them (EST=placement) or on global
+#                   routes found again (EST=global). For each
 #                   endpoint under the repair margin, the shortfall
 #                   (margin-free, -slack) is split into
 #                     hold time + uncertainty + clock OCV + skew
@@ -243,12 +244,11 @@ if {$level eq "slice"} {
 if {[llength $hold_insts]} {
   remove_buffers [get_cells $hold_insts]
 }
-set left 0
+# A buffer between a port and a kept cell cannot be taken out; those that
+# stay are named in the report.
+set left {}
 foreach inst [$block getInsts] {
-  if {[is_hold $inst]} { incr left }
-}
-if {$left} {
-  error "hold_budget: $left hold buffers are still in the design"
+  if {[is_hold $inst]} { lappend left [$inst getName] }
 }
 # Wires are estimated as the tree stage did (EST=placement) or as the
 # route stage did, on global routes found again with its layer settings
@@ -270,7 +270,10 @@ if {$estimate eq "global"} {
   estimate_parasitics -placement
 }
 
-say "Hold shortfall before repair, $level, $::env(DB) less its [llength $hold_insts] hold buffers"
+say "Hold shortfall before repair, $level, $::env(DB) less its [expr {[llength $hold_insts] - [llength $left]}] of [llength $hold_insts] hold buffers"
+if {[llength $left]} {
+  say "Left in, since they could not be taken out: [join $left {, }]"
+}
 say "Wires estimated on $estimate; endpoints under the repair margin of $margin ps, worst path of each; FF unless named"
 say ""
 

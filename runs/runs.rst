@@ -37,7 +37,32 @@ slice F1                   slice  ECO           +9.2     0        +10.4    none 
 top F1                     top    ECO           +39.6    0        +10.0    none       0      343,303     closure
 slice F2                   slice  ECO           +10.9    0        +11.0    none       0      128,022     closure
 top F2                     top    ECO           +29.5    0        +10.1    none       0      342,970     closure
+slice H1                   slice  ECO           +22.4    0        +7.3     none       0      127,051     hold_recovery
+slice H2                   slice  ECO           +26.2    0        +6.1     none       0      126,452     hold_recovery
+top H2                     top    ECO           +15.8    0        +8.5     none       0      338,584     hold_recovery
+top H3                     top    ECO           +29.4    0        +11.1    none       0      340,674     hold_recovery
+top H3b (trial)            top    ECO           +10.2    0        +9.5     none       0      338,606     hold_recovery
+slice H4                   slice  ECO           +25.1    0        +4.9     none       0      125,703     hold_recovery
+top H4                     top    ECO           +37.4    0        +10.7    none       0      343,940     hold_recovery
+slice H5 (trial)           slice  ECO           +25.3    0        +7.6     none       0      124,956     hold_recovery
+top H5 (trial)             top    ECO           +29.7    0        +11.0    none       0      341,333     hold_recovery
+slice D20 (trial)          slice  clock tree    +10.3    n/r      +7.4     not run    n/r    54,786      hold_recovery
+slice D28 (trial)          slice  clock tree    +16.6    n/r      +7.3     not run    n/r    55,076      hold_recovery
+slice H6                   slice  ECO           +21.5    0        +5.3     none       0      124,636     hold_recovery
+top H6                     top    ECO           +21.7    0        +3.5     none       0      336,329     hold_recovery
+slice H7                   slice  ECO           +1.2     0        +4.4     none       0      127,976     hold_recovery
+top H7                     top    ECO           +39.2    0        +7.3     none       0      337,095     hold_recovery
+slice C16 (trial)          slice  clock tree    +0.1     n/r      +6.0     not run    n/r    55,156      hold_recovery
+slice C24 (trial)          slice  clock tree    -3.3     n/r      -4.6     not run    n/r    54,814      hold_recovery
+slice C32 (trial)          slice  clock tree    -0.7     n/r      +5.7     not run    n/r    54,628      hold_recovery
+slice H8                   slice  ECO           +11.3    0        +6.5     none       0      125,155     hold_recovery
+top H8                     top    ECO           +10.6    0        +7.6     none       0      unread      hold_recovery
+top H9                     top    ECO           +19.3    0        +7.6     none       0      337,679     hold_recovery
+slice F3                   slice  ECO           +11.3    0        +6.5     none       0      125,155     hold_recovery
+top F3                     top    ECO           +19.3    0        +7.6     none       0      337,679     hold_recovery
 =========================  =====  ============  =======  =======  =======  =========  =====  ==========  =========
+
+The instance count of ``top H8`` was not read before its database was rebuilt as ``top H9``.
 
 The whole sign-off runs are listed below. Their lines are in ``signoff_excerpts.rst`` and the figures of
 the latest recorded one in ``signoff.csv``. The run of
@@ -54,4 +79,7 @@ make signoff                43a3765  F2         slice PASS, top OPEN (ir, tool:)
 slice --release             d1fded4  F2         slice PASS, record compared          6
 make signoff, empty build   f39b7c8  F2 again   slice PASS, top OPEN (ir, tool:)     7
 --release, both levels      f39b7c8  F2 again   slice PASS, top FAIL (ir, tool:)     8
+make signoff, stopped       e7a67b1  H6         slice FAIL (sdc, electrical, slack)  9
+make signoff, empty build   e33ffd1  F3         slice PASS, top OPEN (ir, tool:)     9
+--release, both levels      26da00f  F3         slice PASS, top FAIL (ir, tool:)     10
 ==========================  =======  =========  ===================================  ====================
