@@ -1,6 +1,9 @@
-==================================
-Hand-off views of release 1.0
-==================================
+===========================
+Hand-off views of releases
+===========================
+
+1 Release 1.0
+=============
 
 The list below is the ``SHA256SUMS`` file that ``make handoff`` (``flow/handoff.mk``) wrote into
 ``build/handoff`` on the release build at commit f39b7c8 (Sign-off report excerpts, sections 7 and 8),
@@ -36,3 +39,39 @@ the other views depend only on the RTL, constraints and layout scripts.
     e7218c3c2132141123816959848a055665135a33028ab45cf6654284239eba41  ./tfm_top/tfm_top.shift.sdc
     0ace634e5255e7a3ae6ec7385fe5d2da26ec51456f686583bb8129c4c826b828  ./tfm_top/tfm_top.spef
     ae7f317cdd510a46f9d7cb09d4cfa7169d4b1aa184c6e1d9809d55434102b074  ./tfm_top/tfm_top.v
+
+2 Release 1.1
+=============
+
+The list below is the ``SHA256SUMS`` file that ``make handoff`` wrote into ``build/handoff`` on the release
+build of release 1.1, in the checkout at commit 26da00f (Sign-off report excerpts, sections 9 and 10),
+copied here unchanged in the literal block. Of the 25 files only the bank map is the same as in release 1.0:
+every layout and timing view changed with the layouts, and the SDC of each mode is written from them.
+
+::
+
+    bd2c3da6f98623184b29339c121f37408806ac114a2971145a44ce34af7b8140  ./README.rst
+    1066dff39fdf018a046c448a562c9845b732f70e8dc5ef7de7e34ff32950a144  ./bank_map.csv
+    6ba483520121ec4f5d40e6538559b6c181cff293b195d41976b9b87bf0656eed  ./size.rpt
+    28b63690e72743937b59f75bf7cb14e906634024632b21f940a31ac8459e3301  ./tfm_slice/tfm_slice.FF.lib
+    8d8eeebad5996e96a1325008baf9ee92485d2ebbabbf34969e37c4cc747bf01f  ./tfm_slice/tfm_slice.SS.lib
+    54fc687d14cd38e0f5ba63b59fc3dc6da6a7fefb274d6b24ad9c49f25a6dda19  ./tfm_slice/tfm_slice.TT.lib
+    4ddfc3ae155e2819dfd06a4223b8b28aa82a794a01c65f8804c8815de2725d9a  ./tfm_slice/tfm_slice.def
+    822b82b40dc157c2aaead22b2376fe30b9c35c003a8cc9237251629f4269731d  ./tfm_slice/tfm_slice.func.sdc
+    c577a5049fe76d679ad266772d1ae3cb26c515a71a76c471573956a2657a0403  ./tfm_slice/tfm_slice.gds
+    0d27c4425033fd72aa451b309a9270c4f7753151f26cc40145828f4e5b041cf4  ./tfm_slice/tfm_slice.lef
+    3a5a6e9df81cabee18e542f4660a8b1ede30f6d6114ac16cde47b08df126f0a4  ./tfm_slice/tfm_slice.shift.sdc
+    e4f9dfaf9b267ffb61fe435bd0e8f4aa6e0328adcc41c8f9ca092c13dce724b6  ./tfm_slice/tfm_slice.spef
+    9a7f9be412e229d32e8a92a629c8dd4cc05dcf7c2f2e7f1ec713327ce587973d  ./tfm_slice/tfm_slice.v
+    5837b8b67082472d7ebb7583f4b026c13e1b721adddc24523e713fc3e591ebf4  ./tfm_top/pins.csv
+    d0ef1461dcb11f0692c56994199080ed3b50adfff487677ba807f4be03c4de6c  ./tfm_top/pins.rst
+    7a133426c44b84b9a4472fed05a1bc734620de3e85a6fe37123e20167dec333d  ./tfm_top/tfm_top.FF.lib
+    49c3cea8633336b007e02c8f9d301f2f16250b1859d14b5998df6b35a1f24286  ./tfm_top/tfm_top.SS.lib
+    f8b9a80bebe1b103d20ff330e313cc63bba285541db2e0b9d9c8ce74f0863e7c  ./tfm_top/tfm_top.TT.lib
+    279cc19e981ee0fb1c893caa0eae734ddbe31822d44215ae0e245a68652fb049  ./tfm_top/tfm_top.def
+    bd2e6246c0bdf883a16157d0fb345a16068d8f634f853679f5543e1fa7f18b8b  ./tfm_top/tfm_top.func.sdc
+    fd7bddaa0fc96f976aa1d57791d438d8d9d0b481374ad76cf7b8eb3847cb4b0c  ./tfm_top/tfm_top.gds
+    93203c013889a04f345e41b2065a507803bd89600f026494a6b5eeca250bf3b0  ./tfm_top/tfm_top.lef
+    ed7b5dad2304b40950997abff0b90d6b240a3baa536b0f1f9ce2f6081381c45c  ./tfm_top/tfm_top.shift.sdc
+    685bdde9f5e26700e34e9f4f43e999f793b8cec90b66a4e7beaec22403bb317c  ./tfm_top/tfm_top.spef
+    891db7a7adec3df571e977fab2f311ce525d95a971db31ebcb95ca84fc660470  ./tfm_top/tfm_top.v

@@ -522,3 +522,198 @@ an item that the pending list holds open, and the row's ``tool:`` reason (``sign
 with the project's own drop check in its place (1.70% VDD and 1.75% VSS against 2.0%, section 7). Its
 other 29 checks pass, the record among them. The release goes ahead from this routed database, and the top
 is not signed off. ``make handoff`` wrote the hand-off views from this build.
+
+9 make signoff of release 1.1 at commit e33ffd1
+===============================================
+
+``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` in a clean checkout of commit e33ffd1 with an empty
+build folder, on the machine of section 7 with the same tool versions. Both levels were rebuilt from RTL to
+GDS with their ECOs in 4 minutes, the slice sign-off then took 13 minutes and the top's 25, and the whole
+target 44 minutes. Its figures are the record in ``runs/signoff.csv`` (commit 26da00f). The ``ir`` row was
+tried again and reads 9.73% (VDD) and 9.32% (VSS), against 9.74% and 9.33% in section 7. Notes are left out,
+the reasons of the pending row are cut short, and the build folder's path is shortened to ``build``.
+
+Slice::
+
+    signoff 1.6d: tfm_slice (block, asap7); logs in build/signoff/tfm_slice
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 16 s
+    PASS  size         2 of 2 items passed, 25 s
+    PASS  structure    6 of 6 items passed, 26 s
+    PASS  grid         7 of 7 items passed, 29 s
+    PASS  crossings    2 of 2 items passed, 61 s
+    PASS  design       14 of 14 items passed, 82 s
+    PASS  equiv        6 of 6 items passed, 84 s
+    PASS  bench        8 of 8 items passed, 88 s
+    PASS  coverage     3 of 3 items passed, 96 s
+    PASS  parasitics   3 of 3 items passed, 104 s
+    PASS  electrical   13 of 13 items passed, 105 s
+    PASS  slack        36 of 36 items passed, 108 s
+    PASS  corners      11 of 11 items passed, 108 s
+    PASS  macros       15 of 15 items passed, 110 s
+    PASS  lvs          7 of 7 items passed, 139 s
+    PASS  routing      6 of 6 items passed, 180 s
+    PASS  constrained  19 of 19 items passed, 239 s
+    PASS  exceptions   3 of 3 items passed, 239 s
+    PASS  clocks       10 of 10 items passed, 239 s
+    PASS  sdc          22 of 22 items passed, 240 s
+    PASS  rtl          7 of 7 items passed, 360 s
+    PASS  drc          3 of 3 items passed, 486 s
+    PASS  gatesim      10 of 10 items passed, 494 s
+    PASS  mutants      2 of 2 items passed, 533 s
+    PASS  power        3 of 3 items passed, 724 s
+    PASS  ir           2 of 2 items passed, 781 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tfm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top::
+
+    signoff 1.6d: tfm_top (block, asap7); logs in build/signoff/tfm_top
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  structure    7 of 7 items passed, 31 s
+    PASS  placement    4 of 4 items passed, 42 s
+    PASS  equiv        6 of 6 items passed, 54 s
+    PASS  crossings    6 of 6 items passed, 56 s
+    PASS  design       14 of 14 items passed, 66 s
+    PASS  bench        17 of 17 items passed, 75 s
+    PASS  parasitics   3 of 3 items passed, 82 s
+    PASS  electrical   13 of 13 items passed, 82 s
+    PASS  slack        36 of 36 items passed, 84 s
+    PASS  corners      11 of 11 items passed, 84 s
+    PASS  coverage     3 of 3 items passed, 84 s
+    PASS  rtl          6 of 6 items passed, 94 s
+    PASS  gatesim      24 of 24 items passed, 221 s
+    PASS  grid         7 of 7 items passed, 239 s
+    PASS  power        5 of 5 items passed, 252 s
+    PASS  macros       7 of 7 items passed, 260 s
+    PASS  exceptions   3 of 3 items passed, 397 s
+    PASS  clocks       22 of 22 items passed, 397 s
+    PASS  constrained  19 of 19 items passed, 397 s
+    PASS  sdc          24 of 24 items passed, 401 s
+    PASS  lvs          7 of 7 items passed, 455 s
+    OPEN  ir           0 of 2 items passed, 617 s
+            fail drop/VDD: 9.7341 % (at most 2), 68.1 mV at u_slice_5 (312.727, 92.832) [open: tool: ...
+            fail drop/VSS: 9.3213 % (at most 2), 65.2 mV at u_slice_1 (313.217, 306.765) [open: tool: ...
+    PASS  mutants      2 of 2 items passed, 646 s
+    PASS  routing      6 of 6 items passed, 784 s
+    PASS  drc          3 of 3 items passed, 1504 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tfm_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Project checks: all 11 PASS (check-floorplan, check-top-floorplan, check-withdrawn, sim-xcheck, scan-slice,
+scan-top, check-flat-timing, check-slvt-share, check-clocks, check-top-drop, check-ir-split). The top drop
+check read 1.70% (VDD) and 1.75% (VSS), the IR split 2.24% and 2.28%, flat timing +1.6 ps setup at SS and
++6.5 ps hold at FF, and the SLVT share 13.58%.
+
+An earlier attempt at commit e7a67b1, in a clean checkout, was stopped during the top's sign-off, after the
+slice's had failed ``sdc`` (minimum input delays above 0 on the slice's inputs), ``electrical`` (38 inputs
+driving registers without a buffer) and ``slack`` (hold in shift at ``scan_in[0]``, -35.9 ps at SS). Hold and
+clock-latency recovery, section 2.5, gives the change that followed.
+
+10 Release 1.1 runs
+===================
+
+``signoff run signoff/NAME.toml --release -j 12 --out build/signoff/NAME.release`` at each level, one after
+the other, in the checkout and on the build of section 9, brought to commit 26da00f, which adds only the
+record of section 9. The release bars leave nothing open and compare the run's figures with
+``runs/signoff.csv``. The slice took 12 minutes and the top 25. Notes are left out, the reasons of the pending
+row are cut short, and the build folder's path is shortened to ``build``.
+
+Slice::
+
+    signoff 1.6d: tfm_slice (block, asap7); logs in build/signoff/tfm_slice.release
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 16 s
+    PASS  size         2 of 2 items passed, 22 s
+    PASS  structure    6 of 6 items passed, 26 s
+    PASS  grid         7 of 7 items passed, 27 s
+    PASS  crossings    2 of 2 items passed, 49 s
+    PASS  design       14 of 14 items passed, 50 s
+    PASS  equiv        6 of 6 items passed, 69 s
+    PASS  bench        8 of 8 items passed, 83 s
+    PASS  parasitics   3 of 3 items passed, 88 s
+    PASS  electrical   13 of 13 items passed, 88 s
+    PASS  slack        36 of 36 items passed, 92 s
+    PASS  corners      11 of 11 items passed, 95 s
+    PASS  macros       15 of 15 items passed, 96 s
+    PASS  coverage     3 of 3 items passed, 109 s
+    PASS  lvs          7 of 7 items passed, 124 s
+    PASS  routing      6 of 6 items passed, 181 s
+    PASS  exceptions   3 of 3 items passed, 247 s
+    PASS  constrained  19 of 19 items passed, 247 s
+    PASS  clocks       10 of 10 items passed, 247 s
+    PASS  sdc          22 of 22 items passed, 247 s
+    PASS  rtl          7 of 7 items passed, 389 s
+    PASS  drc          3 of 3 items passed, 545 s
+    PASS  gatesim      10 of 10 items passed, 555 s
+    PASS  mutants      2 of 2 items passed, 587 s
+    PASS  power        3 of 3 items passed, 655 s
+    PASS  ir           2 of 2 items passed, 703 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tfm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top::
+
+    signoff 1.6d: tfm_top (block, asap7); logs in build/signoff/tfm_top.release
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 23 s
+    PASS  structure    7 of 7 items passed, 30 s
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  equiv        6 of 6 items passed, 52 s
+    PASS  crossings    6 of 6 items passed, 53 s
+    PASS  bench        17 of 17 items passed, 76 s
+    PASS  design       14 of 14 items passed, 77 s
+    PASS  parasitics   3 of 3 items passed, 86 s
+    PASS  electrical   13 of 13 items passed, 87 s
+    PASS  slack        36 of 36 items passed, 88 s
+    PASS  corners      11 of 11 items passed, 90 s
+    PASS  coverage     3 of 3 items passed, 91 s
+    PASS  rtl          6 of 6 items passed, 93 s
+    PASS  grid         7 of 7 items passed, 227 s
+    PASS  macros       7 of 7 items passed, 234 s
+    PASS  gatesim      24 of 24 items passed, 236 s
+    PASS  power        5 of 5 items passed, 275 s
+    PASS  clocks       22 of 22 items passed, 423 s
+    PASS  constrained  19 of 19 items passed, 423 s
+    PASS  exceptions   3 of 3 items passed, 426 s
+    PASS  sdc          24 of 24 items passed, 427 s
+    PASS  lvs          7 of 7 items passed, 474 s
+    FAIL  ir           0 of 2 items passed, 622 s
+            fail drop/VDD: 9.7341 % (at most 2), 68.1 mV at u_slice_5 (312.727, 92.832) [open: tool: ...
+            fail drop/VSS: 9.3213 % (at most 2), 65.2 mV at u_slice_1 (313.217, 306.765) [open: tool: ...
+    PASS  mutants      2 of 2 items passed, 634 s
+    PASS  routing      6 of 6 items passed, 817 s
+    PASS  drc          3 of 3 items passed, 1512 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL tfm_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The slice is signed off under the release bars, its record compared in all 17 figures. The top fails them
+on ``ir`` alone, as in release 1.0 (section 8); its other 29 checks pass, the record among them, and the
+project's own drop check stands in for the ``tool:`` row (1.70% VDD and 1.75% VSS, section 9). The release
+goes ahead from this routed database, and the top is not signed off. ``make handoff`` wrote the hand-off
+views from this build (``runs/handoff_release.rst``, section 2).
