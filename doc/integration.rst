@@ -16,7 +16,9 @@ Measured figures in these notes come from the routed databases of the flow at co
 ``slice F2`` and ``top F2`` of the run table, unless another source or run is named. The release build at
 commit f39b7c8 rebuilt these layouts from RTL in an empty build folder with the same RTL and layout
 scripts; every figure that its sign-off runs recorded equals that of 43a3765, and ``make handoff`` wrote
-the delivered views from it (Sign-off report excerpts, sections 7 and 8).
+the delivered views from it (Sign-off report excerpts, sections 7 and 8). Sections 4.2 and 5 give the figures
+of release 1.1, runs ``slice F3`` and ``top F3`` at commit e33ffd1, whose flow repairs hold with less margin
+and regroups the scan chains by clock leaf (Hold and clock-latency recovery).
 
 2 Hand-off views
 ================
@@ -169,28 +171,32 @@ In ``shift`` every clock runs at 10 ns from one source and ``scan_en`` is 1 (sec
 
 The insertion delays below are the mean clock arrival at the rising-edge registers, memories and clock gates
 left out, from the clock pin of the level named. They were measured by ``make check-clocks`` on the routed
-databases of section 1, the top timed flat with both netlists.
+databases of runs ``slice F3`` and ``top F3``, the top timed flat with both netlists. The figures of release
+1.0 (runs ``slice F2`` and ``top F2``) are given for comparison.
 
-==============  ==========================================  ========  ========  ========
-Clock           From and to                                 SS (ps)   TT (ps)   FF (ps)
-==============  ==========================================  ========  ========  ========
-``core_clk``    slice pin to the slice's registers          311.2     229.1     181.9
-``core_clk``    top pin to the top's registers              569.3     422.3     336.9
-``core_clk``    top pin to the registers of all 8 slices    570.2     426.3     343.2
-``fabric_clk``  top pin to its registers                    169.4     127.2     102.8
-``pass_clk``    top pin to its registers                    617.6     469.3     383.0
-==============  ==========================================  ========  ========  ========
+==============  ==========================================  ========  ========  ========  ===============
+Clock           From and to                                 SS (ps)   TT (ps)   FF (ps)   SS, release 1.0
+==============  ==========================================  ========  ========  ========  ===============
+``core_clk``    slice pin to the slice's registers          306.2     225.6     179.3     311.2
+``core_clk``    top pin to the top's registers              546.1     406.0     324.9     569.3
+``core_clk``    top pin to the registers of all 8 slices    560.4     418.1     336.2     570.2
+``fabric_clk``  top pin to its registers                    161.9     121.2     97.6      169.4
+``pass_clk``    top pin to its registers                    563.5     430.1     352.8     617.6
+==============  ==========================================  ========  ========  ========  ===============
 
-The row of all 8 slices is the mean of the check's eight slice rows, which hold 8,692 registers each. The ``core_clk`` registers of both levels spread over 31.7 ps at SS, 32.0 ps at TT and 35.2 ps at FF.
+The row of all 8 slices is the mean of the check's eight slice rows, which hold 8,692 registers each. The
+``core_clk`` registers of both levels spread over 38.2 ps at SS, 36.3 ps at TT and 35.7 ps at FF. The top's
+``core_clk`` tree waits for the slices' own insertion, and ``pass_clk`` balances registers at the west and
+east edges from a pin on the west edge, so both follow from the structure (Hold and clock-latency recovery,
+section 1.5).
 
 The memories of each slice are clocked ahead of its registers, each from a clock branch of its own. Their
-clock pins lead the mean of the slice's registers by 21.1 to 82.5 ps at SS, 11.9 to 59.1 ps at TT and 6.6
-to 46.1 ps at FF.
+clock pins lead the mean of the slice's registers by 26.5 to 81.4 ps at SS, 16.4 to 59.4 ps at TT and 10.6
+to 46.9 ps at FF.
 
 The timing views hold the trees as minimum and maximum clock tree paths. For an input edge of 0 ps the
-slice's view of run ``slice F2`` gives 203 to 305 ps at SS, and the top's view of run ``top F2`` gives 457 to
-571 ps at SS for its ``core_clk``. Both come from the hand-off written at commit 0973194 from the
-databases of section 1.
+slice's SS view of run ``slice F3`` gives 199.8 to 301.7 ps. The minimum is a memory's early branch; the
+clock-to-output arcs of the slice's ports start from its output registers, not from that minimum.
 
 5 Port budgets
 ==============
@@ -199,7 +205,7 @@ The block was built to the external delays below, counted from the mean clock ar
 registers. Every top port is registered next to its pins. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and
 outputs load 5 fF. The chip must meet these delays outside the block, and the SDC of the hand-off states
 them per mode. Because they count from the port registers' clock, the chip's partner registers must be
-clocked in step with them, that is late on the clock pin by the insertion delay of section 4.2 (569.3 ps
+clocked in step with them, that is late on the clock pin by the insertion delay of section 4.2 (546.1 ps
 for ``core_clk`` at SS), or the difference is taken from the budget. The timing views give each port's
 setup, hold and clock-to-output against the clock pin itself.
 
@@ -217,14 +223,15 @@ All ports in ``shift``                                 every clock     3.0 ns
 
 Each minimum delay is 0, so hold is checked against a partner that changes right after the clock edge. The raw
 resets are asynchronous. Each is bounded to 714 ps from its pin to the first stage of its synchroniser and has
-no hold check. As the flow times it after the ECO step, with the slices' views, run ``top F2`` meets setup at
-every corner, by 29.5 ps at SS, and hold by 10.1 ps at FF. The slice's timing views of run ``slice F2`` give
+no hold check. As the flow times it after the ECO step, with the slices' views, run ``top F3`` meets setup at
+every corner, by 19.3 ps at SS, and hold by 7.6 ps at FF. The slice's timing views of run ``slice F2`` give
 ``core_clk`` a minimum period of 695.1 ps at SS (509.4 ps at TT, 411.3 ps at FF). The top's views of run ``top F2``
 give 672.0 ps at SS (480.0 ps at TT, 382.6 ps at FF).
 
 Inside the block each slice keeps at most 214 ps of the period between a port and its register, and the
 top at least 500 ps (Specification, section 10.1). That split matters only for flat timing of the
-hierarchy.
+hierarchy. Every slice input drives a buffer at the port, a hold buffer or else a ``BUFx4_ASAP7_75t_L``, and
+keeps a minimum input delay of 0 (Specification, section 10.6).
 
 6 Resets
 ========

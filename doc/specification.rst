@@ -35,14 +35,14 @@ throughput target.
 
 The two levels are listed below. Planned instance counts include scan, clock tree, hold and repair cells
 as placed, and leave out taps, fill, decap and macros. The last column gives that count as routed, from the
-routed databases of the flow at commit 43a3765 (runs ``slice F2`` and ``top F2``).
+routed databases of release 1.1 (runs ``slice F3`` and ``top F3``, commit e33ffd1).
 
 =====  =============  ======  ==================  ===============  ===============
 Level  Module         Copies  Planned instances   Macros           Logic as routed
 =====  =============  ======  ==================  ===============  ===============
-Slice  ``tfm_slice``  8       36,000 (estimate)   18               52,973
-Top    ``tfm_top``    1       25,000 (estimate)   none of its own  50,710
-Chip   both levels    1       313,000 (estimate)  144              474,494
+Slice  ``tfm_slice``  8       36,000 (estimate)   18               50,057
+Top    ``tfm_top``    1       25,000 (estimate)   none of its own  43,272
+Chip   both levels    1       313,000 (estimate)  144              443,728
 =====  =============  ======  ==================  ===============  ===============
 
 The instances placed over the die are counted by kind below, by ``make size`` from the final DEF of each
@@ -51,21 +51,22 @@ level. Logic is every instance but taps, fill, decap and macros.
 ==============  ======  =======  =========  ============  ==========  ===========  ======  ==============  ======  =========
 Part            Copies  Logic    Registers  Hold buffers  Clock tree  Other logic  Taps    Fill and decap  Macros  Placed
 ==============  ======  =======  =========  ============  ==========  ===========  ======  ==============  ======  =========
-Slice, one      1       52,973   8,692      3,814         536         39,931       5,021   70,010          18      128,022
-Slices, all     8       423,784  69,536     30,512        4,288       319,448      40,168  560,080         144     1,024,176
-Top, own cells  1       50,710   7,693      11,354        799         30,864       11,390  280,862         0       342,962
-Die             1       474,494  77,229     41,866        5,087       350,312      51,558  840,942         144     1,367,138
+Slice, one      1       50,057   8,692      813           536         40,016       5,021   70,059          18      125,155
+Slices, all     8       400,456  69,536     6,504         4,288       320,128      40,168  560,472         144     1,001,240
+Top, own cells  1       43,272   7,693      3,625         474         31,480       11,390  283,009         0       337,671
+Die             1       443,728  77,229     10,129        4,762       351,608      51,558  843,481         144     1,338,911
 ==============  ======  =======  =========  ============  ==========  ===========  ======  ==============  ======  =========
 
-The logic is 1.52 times the plan over the die, 1.47 times in a slice and 2.03 times in the top. Nothing was
+The logic is 1.42 times the plan over the die, 1.39 times in a slice and 1.73 times in the top. Nothing was
 padded or cut to come near the estimates, and ``LANES`` stays at 4, the only value that meets 256 cycles a
 row. The slice is larger than planned mainly through its sixteen real 16x16 multipliers, split over pipeline
 stages for the 714 ps clock, and the row transform's complex multiplier (about 36,000 cells in the depth
-unit at the first synthesis). As routed it also holds 3,814 hold buffers, most of them on its input ports
-and short register paths now that the memories are clocked early (section 10.4). The top holds 11,354 hold
-buffers, in chains that end at about 1,750 register inputs, chiefly of the row reduction, the pass-through
-stages and the A-scan receiver, and repair buffers on the wires that cross the die between the margins, the
-channel and the slice pins. Fill and decap cells are 62% of the placed instances, because the flow fills every free site of the rows.
+unit at the first synthesis). The top is larger mainly through repair buffers on the wires that cross the
+die between the margins, the channel and the slice pins, and through its 3,625 hold buffers, chiefly at the
+pass-through inputs, the row reduction and the A-scan receiver, whose port paths take the derate of deep
+clock trees. Release 1.0 held 3,814 hold buffers in each slice and 11,354 at the top (52,973 and 50,710
+logic instances); the record Hold and clock-latency recovery gives the causes and fixes. Fill and decap
+cells are 63% of the placed instances, because the flow fills every free site of the rows.
 
 Each slice holds the macros below. Sizes are those of the platform's abstracts.
 
@@ -801,6 +802,37 @@ its pointers and copies, by which time the core side has stopped reading. The qu
 both sides are out of reset. The core moves its acknowledge count 16 core cycles after ``ascan_rx`` echoes
 the new enable value, which is more than two fabric cycles after busy has taken in any shot that the old
 value started. The fabric side therefore never sees the acknowledge ahead of busy.
+
+10.6 Hold margin and minimum input delays
+-----------------------------------------
+
+Hold is repaired 3 ps past the uncertainty at the tree stage and on extracted wires at the ECO stage, at
+both levels, and not on global routes. The margin covers the two gaps measured on the routed databases of
+release 1.0 (runs ``slice F2`` and ``top F2``) by ``make hold-gap`` and the sign-off record, given below.
+
+==================================================================  ===========  ==================
+Gap at FF                                                           Largest      Counted in margin
+==================================================================  ===========  ==================
+Slice endpoints, slice alone less flat timing (9,620 compared)      0.01 ps      no, below 0.1 ps
+Top endpoints fed by ports, top with slice views less flat timing   1.94 ps      yes
+Flow's extraction less sign-off, worst hold slack (slice, top)      0.16, 0.29   yes, the larger
+Sum, rounded up to a whole ps                                                    3 ps
+==================================================================  ===========  ==================
+
+The top's port paths differ because flat timing counts the port delays from a reference register chosen
+over the registers of both levels. One output (``pass_in_credit``, 12.0 ps) had 27.7 ps of slack and is
+left out. Global routes read the worst hold 3.4 ps (top) and 3.7 ps (slice) below extraction, so hold
+repair there padded ends that met once routed (Hold and clock-latency recovery, section 2.3).
+
+Every slice input is launched by a register of the top, whose clock the top's tree balances with the
+slice's registers. On the layouts of release 1.0 the top's earliest launch reached the slice inputs 41.3 ps
+(A-scan link) to 81.9 ps (scan inputs) after the slice's reference register at FF. The slice's
+constraints still give every input a minimum delay of 0, because sign-off's port check admits no positive
+minimum input delay under the slice's limits, and the shift mode times the same inputs with 0. Each input
+instead drives a buffer of its own (``BUFx4_ASAP7_75t_L``), which sign-off asks for at every switching
+input and which adds its delay to the input's hold path.
+
+The top's own ports keep a minimum delay of 0 as well, since no partner states more.
 
 11 Scan and test
 ================
