@@ -147,11 +147,13 @@ to flat timing that the measurement of section 1.4 does not show.
 -----------------------------
 
 The dont_use pattern for fractional drive strengths also barred ``HB1xp67`` to ``HB4xp67``. They are freed
-for hold repair only, just before it at the tree stage and for the ECO's rounds, so that repair_design and
-setup repair never use them. In the layouts of this job an ``HB4xp67`` gave 51 to 66 ps at SS, where a ``BUFx2`` gives about 21 ps. The router
-reported no marker on an ``HB`` pin in any run of this job. The markers that it left (1 in ``slice H2``, 2 in
-``slice H4``) were spacing and minimum area on ordinary nets beside macro blockages, and the ECO stage now
-routes such nets again from scratch (section 2.8).
+for hold repair: at the tree stage just before it, so that the stage's repair_design and setup repair do
+not use them, and for the ECO's rounds. In the layouts of release 1.1 and its trials an ``HB4xp67`` gave 51
+to 66 ps at SS, where a ``BUFx2`` gives about 21 ps. The old comment gave pin crowding as the reason to bar
+the fractional sizes. The router left markers in two runs of this record (1 in ``slice H2``, on a repair
+buffer's net beside a macro blockage, and 3 nets in ``slice H4``, not traced to their cells), and the ECO
+stage routed those nets again clean (section 2.8). Both levels of release 1.1, with 813 and 3,625 hold
+cells, routed with no marker. No count of markers at ``HB`` pins was made beyond that.
 
 2.3 No hold repair on global routes (H4)
 ----------------------------------------
@@ -287,7 +289,7 @@ Static drop, top (own check)         1.70% VDD, 1.75% VSS         1.70% VDD, 1.7
 Drop, both levels (own check)        2.17% VDD, 2.35% VSS         2.24% VDD, 2.28% VSS
 ===================================  ===========================  ===========================
 
-Every target of the job is met: 3,625 hold buffers at the top (at most 5,000), 813 in a slice (at most
+Every target of this recovery is met: 3,625 hold buffers at the top (at most 5,000), 813 in a slice (at most
 2,000), fewer logic instances at both levels, and total power lower at both levels. The slice's leakage is
 0.6% higher at SS (+18.8 uW), because its repairs now use more SLVT cells: 8,189 of 55,096 instances
 (14.86%) against 7,256 of 58,012 (12.51%). Over the die, leakage at SS is 26.28 mW against 26.26 mW.
