@@ -104,7 +104,10 @@ with the slice's FF view, and both netlists flat. It compares each endpoint unde
 at most 1.94 ps, all on port paths, whose reference register flat timing picks among both levels' registers;
 the largest loss was 12.04 ps on the output ``pass_in_credit``, which had 27.7 ps of slack. The flow's
 extraction read the worst hold 0.16 ps (slice, 11.0 against 10.845) and 0.29 ps (top, 10.1 against 9.815)
-above sign-off. The margin of the specification (section 10.6) is 1.94 + 0.29 ps, rounded up to 3 ps.
+above sign-off. The margin of the specification (section 10.6) is 1.94 + 0.29 ps, rounded up to 3 ps. On
+the layouts of release 1.1 the same measurement finds at most 0.00 ps lost at 10,220 slice endpoints and
+0.48 ps at 9,362 top endpoints (99% under 0.04 ps), and the top's earliest launch reaches every slice input
+group at least 34.4 ps after the slice's reference register at FF.
 
 1.5 Insertion delays
 --------------------
