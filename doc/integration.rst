@@ -390,11 +390,14 @@ No.  Limit                                                    Effect
                                                               estimates
 3    Pass-through partners must wait four ``pass_clk`` edges  a word or credit sent earlier can be lost
      after ``pass_rst_n`` rises
-4    No status bit shows a core reset, and STATUS[4] is       the host sees a core reset only as ERROR on
-     reserved                                                 every transfer, until 10 ``fabric_clk``
-                                                              cycles after ``core_rst_n`` rises
-5    Either reset clears the fabric copies of the setup       setup reads 0 until the host writes it again,
-     registers but not the slices' own                        while the slices keep and use their values
+4    STATUS[4] does not tell which reset set it, and during   the host sees ERROR on every transfer until 10
+     a reset every transfer answers ERROR                     ``fabric_clk`` cycles after the later of the
+                                                              core and fabric resets rises, and then
+                                                              STATUS[4] = 1 until it writes 1 to clear it
+5    Either reset clears the fabric copies of the setup       setup reads 0 and STATUS[4] reads 1 until the
+     registers but not the slices' own                        host writes them, while the slices keep and
+                                                              use their values. Release 1.1 has no STATUS[4]
+                                                              and reads it as 0
 6    SRAMs are not cleared by any reset                       twiddles and tables must be loaded after
                                                               power-up, 24,576 writes for every table of
                                                               every slice or 3,072 through TABLE_ALL

@@ -263,19 +263,20 @@ table half.
 
 The register map is given below. Bits outside the fields read 0 and are ignored on writes. The reset values
 are those that reads return after either reset. The setup registers in the slices are not reset and keep the
-values last written, so the host writes the setup again after any reset (section 7).
+values last written, so the host writes the setup again after any reset (section 7). STATUS[4] is the
+exception: it is set by either reset, as section 5.3 gives.
 
 ==================  ==========  ======  ==========  ===================================================
 Address             Name        Access  Reset       Fields
 ==================  ==========  ======  ==========  ===================================================
 0x00000             CTRL        RW      0           [0] enable
-0x00004             STATUS      R, W1C  0           section 5.3
+0x00004             STATUS      R, W1C  0x10        section 5.3
 0x00008             START_BIN   RW      0           [7:0] first processed bin, 0 to 128, a larger value
                                                     answers ERROR
 0x0000C             ROWS        RW      0           [8:0] rows per shot minus one (1 to 512 rows)
 0x00010             LAYER1_ROW  RW      0           [9:0] first row of layer 1
 0x00014             LAYER2_ROW  RW      0           [9:0] first row of layer 2
-0x0001C             ID          R       0x54464D01  [31:0] identifier
+0x0001C             ID          R       0x54464D02  [31:0] identifier
 0x20000 to 0x203FC  TWIDDLE     W       none        entry k = addr[9:2], written to every slice
 0x40000 to 0x5FFFC  TABLE       W       none        slice addr[16:14], layer addr[13:12], index i =
                                                     addr[11:2]
@@ -292,9 +293,10 @@ are not cleared by any reset and must be loaded after power-up.
 5.3 STATUS
 ----------
 
-The fields of STATUS are given below. The sticky bits are held in the core domain, so a write of 1 clears
-them once it has passed the host queue, and a read right after that write may still return 1. Other bits
-ignore writes.
+The fields of STATUS are given below. The sticky bits 2 and 3 are held in the core domain, so a write of 1
+clears them once it has passed the host queue, and a read right after that write may still return 1. Bit 4
+is held on the fabric side and clears at the data phase of the write itself, so the next read returns 0.
+Other bits ignore writes.
 
 ===  =============  ========================================================================================
 Bit  Name           Meaning
@@ -307,12 +309,33 @@ Bit  Name           Meaning
                     new framing error in the cycle of the clear leaves it set
 3    table half     sticky, set when a held table half is dropped (section 5.6), cleared by W1C and by a
      dropped        core reset
-4    reserved       reads 0
+4    reset seen     sticky, set by a core reset and by a fabric reset, cleared by W1C. 1 after power-up. A
+                    reset that takes effect in the cycle of the clear leaves it set
 ===  =============  ========================================================================================
 
-Bits 31 to 4 are reserved and read 0. Every transfer answers ERROR while the core domain is in
-reset (section 5.4), so that ERROR is how the host sees a core reset; a status bit for it could never be
-read as 1, and the design has none.
+Bits 31 to 5 are reserved and read 0. STATUS[4] tells the host that a reset has cleared the fabric copies
+of CTRL and the setup registers since the host last cleared the bit, so the setup must be written again
+(section 5.5). It is set in every cycle in which the fabric reset or the core reset is in effect on the
+fabric side. The core reset arrives there through the synchroniser of the core's alive flag, the same path
+that closes the host queue (Specification, section 10.5). Every transfer answers ERROR while either reset
+is in effect and until the queue has opened again (section 5.4, case 1), so the first transfer answered
+OKAY after a reset reads the bit as 1, as the table below gives for each case. ``pass_rst_n`` does not
+touch it.
+
+========================  ==========================================================================
+Reset                     STATUS[4] at the first transfer answered OKAY afterwards
+========================  ==========================================================================
+Power-up                  1, since power-up passes through the fabric reset
+``core_rst_n`` alone      1, set from within 4 ``fabric_clk`` cycles after the core reset takes effect
+                          until the fabric side sees it released
+``fabric_rst_n`` alone    1, set while the synchronised fabric reset is low
+Both, in either order     1, set from the first to take effect until the later is released
+``pass_rst_n`` alone      unchanged
+========================  ==========================================================================
+
+A STATUS write that answers OKAY in the same cycle as a reset takes effect on the fabric side leaves the
+bit set, because the reset wins over the clear. Release 1.1 has no such bit: its STATUS[4] is reserved and
+reads 0, and its ID reads 0x54464D01.
 
 5.4 Responses
 -------------
@@ -382,7 +405,7 @@ Address                       Read data
 CTRL and the setup registers  the fabric copy, which changes at the data phase of a write, before the core
                               applies it
 STATUS                        the fields of section 5.3
-ID                            0x54464D01
+ID                            0x54464D02
 TWIDDLE, TABLE, TABLE_ALL     0, with OKAY
 ============================  ============================================================================
 
@@ -428,17 +451,18 @@ Reset                   While in reset                     After release
 ======================  =================================  =================================================
 ``core_rst_n`` alone    ``ascan_tready`` and               ``ascan_tready`` is 1 within 8 ``core_clk``
                         ``image_tvalid`` are 0, and a row  cycles after ``core_rst_n`` rises, and the first
-                        in progress is cut without         accepted beat starts a packet. CTRL, STATUS and
-                        ``image_tlast`` and not            the setup registers read 0, while the slices keep
-                        continued. Every AHB-Lite          their setup values until they are written again.
-                        transfer answers ERROR. Writes in  AHB-Lite transfers answer OKAY again within 10
-                        the host queue are discarded       ``fabric_clk`` cycles after ``core_rst_n`` rises
-``fabric_rst_n`` alone  Every AHB-Lite transfer answers    CTRL, STATUS[0] and the setup registers read 0,
-                        ERROR. The core's applied enable   while the slices keep their setup values until
-                        is cleared, so no new shot         they are written again. STATUS[2] and STATUS[3]
-                        starts. A shot in flight           keep their values. Transfers answer OKAY within
-                        completes and its rows are sent.   10 ``fabric_clk`` cycles after ``fabric_rst_n``
-                        Packets are accepted and           rises
+                        in progress is cut without         accepted beat starts a packet. CTRL, STATUS[3:0]
+                        ``image_tlast`` and not            and the setup registers read 0 and STATUS[4] reads
+                        continued. Every AHB-Lite          1, while the slices keep their setup values until
+                        transfer answers ERROR. Writes in  they are written again. AHB-Lite transfers answer
+                        the host queue are discarded       OKAY again within 10 ``fabric_clk`` cycles after
+                                                           ``core_rst_n`` rises
+``fabric_rst_n`` alone  Every AHB-Lite transfer answers    CTRL, STATUS[0] and the setup registers read 0 and
+                        ERROR. The core's applied enable   STATUS[4] reads 1, while the slices keep their
+                        is cleared, so no new shot         setup values until they are written again.
+                        starts. A shot in flight           STATUS[2] and STATUS[3] keep their values.
+                        completes and its rows are sent.   Transfers answer OKAY within 10 ``fabric_clk``
+                        Packets are accepted and           cycles after ``fabric_rst_n`` rises
                         discarded
 ``pass_rst_n`` alone    ``pass_out_valid`` and             the stages take words and credits from the fourth
                         ``pass_in_credit`` are 0           ``pass_clk`` edge after ``pass_rst_n`` rises
@@ -448,7 +472,8 @@ Several together        each does as above                 the host queue opens 
 ======================  =================================  =================================================
 
 A write answered OKAY shortly before a core or fabric reset can still be in the queue when the reset
-arrives, and is then discarded. After any reset the host reloads what it needs, following section 5.5.
+arrives, and is then discarded. STATUS[4] reads 1 after any such reset, so the host can tell that it must
+reload what it needs, following section 5.5.
 
 8 Where requests meet
 =====================

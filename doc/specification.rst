@@ -119,6 +119,7 @@ reset may be asserted at any time, alone or with the others, and the resets may 
 The table below gives what each reset does when it is asserted alone, and its minimum low time. SRAM
 contents (state, tables, twiddles) and the setup registers in the slices are cleared by no reset. The fabric
 copies of the setup registers read 0 after either reset, so the host writes the setup again after any reset.
+Either reset also sets STATUS[4] (reset seen), which tells the host so (Interface, section 5.3).
 
 ================  ================  ====================================  ==================================
 Reset             Minimum low time  Clears                                Keeps
@@ -130,12 +131,13 @@ Reset             Minimum low time  Clears                                Keeps
                                     sides of the host queue, the held
                                     table half, STATUS[2] and STATUS[3],
                                     and the fabric copies of CTRL and
-                                    the setup registers
+                                    the setup registers. Sets STATUS[4]
 ``fabric_rst_n``  8 ``fabric_clk``  the AHB-Lite slave, the fabric        the setup registers in the slices,
                   cycles (26.7 ns)  copies of CTRL and the setup          STATUS[2] and STATUS[3], and
                                     registers, the held table half, both  memory contents. A shot in flight
                                     sides of the host queue, and the      completes and its rows are sent
-                                    enable applied by ``ascan_rx``
+                                    enable applied by ``ascan_rx``. Sets
+                                    STATUS[4]
 ``pass_rst_n``    4 ``pass_clk``    the four pass-through stages, so      everything else
                   cycles (10 ns)    valid and credit are 0
 ================  ================  ====================================  ==================================
@@ -791,6 +793,9 @@ Host queue entries                       ``fabric_clk``  ``core_clk``    read on
                                                                          write pointer has passed them
 Queue open                               ``fabric_clk``  ``core_clk``    level, two-flop synchroniser
 Core alive                               ``core_clk``    ``fabric_clk``  level, two-flop synchroniser
+                                                                         (``u_alive_sync``), which also
+                                                                         carries the core reset to
+                                                                         STATUS[4]
 CTRL acknowledge                         ``core_clk``    ``fabric_clk``  3-bit Gray count, two-flop
                                                                          synchroniser
 Busy, framing error, table half dropped  ``core_clk``    ``fabric_clk``  levels, two-flop synchronisers
@@ -802,6 +807,11 @@ its pointers and copies, by which time the core side has stopped reading. The qu
 both sides are out of reset. The core moves its acknowledge count 16 core cycles after ``ascan_rx`` echoes
 the new enable value, which is more than two fabric cycles after busy has taken in any shot that the old
 value started. The fabric side therefore never sees the acknowledge ahead of busy.
+
+The core holds its alive flag at 0 throughout its reset, so the synchronised flag is the core reset as the
+fabric side sees it. STATUS[4] is set in every ``fabric_clk`` cycle in which that flag or the synchronised
+fabric reset is low, and the set wins over a W1C clear in the same cycle. Its reset register is therefore a
+fabric-domain register whose next state reads only fabric-domain signals, and adds no crossing.
 
 10.6 Hold margin and minimum input delays
 -----------------------------------------
@@ -877,7 +887,8 @@ The reference model is a Python program, bit-exact in every fixed-point step, de
 model. Its generator writes the test cases and their expected images, and the testbench drives ``tfm_top``
 through its ports only. It checks every image pixel against the expected image, checks the stream, AHB-Lite
 and pass-through rules of the Interface document, and prints the FIGURE lines below. Every STATUS read that
-completes with OKAY must return 0 in bits 31 to 4. A crossbar assertion fails any run in which one receiver
+completes with OKAY must return 0 in bits 31 to 5, and bit 4 as the bench's own record of resets and W1C
+writes gives it (bits 31 to 4 read 0 in release 1.1). A crossbar assertion fails any run in which one receiver
 gets words from two senders in the same cycle. Each run loads only the
 tables it uses, because a full table load takes 24,576 host writes, about 115,000 core cycles. All runs
 together must finish in 40 seconds in Verilator.
