@@ -184,7 +184,9 @@ handoff-eco: rs-views handoff
 	$(PYTHON) flow/size_report.py --slice-def $(SLICE_DIR)/final.def --top-def $(RS_DIR)/final.def \
 	  --report $(RS_HANDOFF)/size.rpt > /dev/null
 	sed -e "s|@SOURCE@|$$(git describe --always --dirty=' with uncommitted changes')|" \
-	    -e "s|@BUILD@|$(BUILD)|" -e "s|@CONSTRAINTS@|$(CONSTRAINTS)|" flow/handoff_notes.rst.in > $(RS_HANDOFF)/README.rst
+	    -e "s|@BUILD@|$(BUILD)|" -e "s|@CONSTRAINTS@|$(CONSTRAINTS)|" \
+	    -e "s|were written by \`\`make handoff\`\`|were written by \`\`make handoff-eco\`\`, the top after the STATUS ECO of release 1.2|" \
+	    flow/handoff_notes.rst.in > $(RS_HANDOFF)/README.rst
 	cd $(RS_HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
 .PHONY: rs-views handoff-eco
