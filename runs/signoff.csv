@@ -30,3 +30,19 @@ tfm_top,setup_slack_ns,0.015315
 tfm_top,synth_cells,21287
 tfm_top,timed_endpoints,34520
 tfm_top,wire_length_um,1.1121e+06
+tfm_top_eco,bench_cycles,64811
+tfm_top_eco,bench_fill_cycles,15845
+tfm_top_eco,bench_row_cycles,256
+tfm_top_eco,cell_area_um2,6044.36
+tfm_top_eco,core_area_um2,319360
+tfm_top_eco,die_area_um2,319360
+tfm_top_eco,excepted_endpoints,370
+tfm_top_eco,exceptions,15
+tfm_top_eco,hold_slack_ns,0.005409
+tfm_top_eco,max_delays_ns,0.714
+tfm_top_eco,period_ns,0.714
+tfm_top_eco,power_mw,1066.66
+tfm_top_eco,setup_slack_ns,0.015462
+tfm_top_eco,synth_cells,21313
+tfm_top_eco,timed_endpoints,34524
+tfm_top_eco,wire_length_um,1.11225e+06
