@@ -75,3 +75,49 @@ every layout and timing view changed with the layouts, and the SDC of each mode 
     ed7b5dad2304b40950997abff0b90d6b240a3baa536b0f1f9ce2f6081381c45c  ./tfm_top/tfm_top.shift.sdc
     685bdde9f5e26700e34e9f4f43e999f793b8cec90b66a4e7beaec22403bb317c  ./tfm_top/tfm_top.spef
     891db7a7adec3df571e977fab2f311ce525d95a971db31ebcb95ca84fc660470  ./tfm_top/tfm_top.v
+
+3 Release 1.2
+=============
+
+The list below is the ``SHA256SUMS`` file that ``make handoff-eco`` wrote into ``build/handoff_eco`` on the
+release build of release 1.2, in the checkout at commit 3b2e459 (Sign-off report excerpts, sections 11 and
+12), copied here unchanged in the literal block. Against release 1.1 the views changed as follows.
+
+==============  ============================================================================================
+Views           Against release 1.1
+==============  ============================================================================================
+slice           DEF, netlist, SPEF, LEF, Liberty and the SDC of each mode have the same checksums. The GDS
+                differs in the date fields of its records alone: record by record, the two files (both
+                69,549,100 bytes) differ in 1,128 bytes, all in the BGNLIB record and 187 BGNSTR records
+top, kept       LEF, pin table and bank map have the same checksums, since the ECO keeps the pins and slices
+top, changed    GDS, DEF, netlist, SPEF, Liberty at SS, TT and FF, and the SDC of each mode
+notes           size report (16 more instances) and hand-off notes (they name the commit)
+==============  ============================================================================================
+
+::
+
+    2d31e264249f11d0c780fe9665960015e9904d16d698d806b1d23a30b00e4f2b  ./README.rst
+    1066dff39fdf018a046c448a562c9845b732f70e8dc5ef7de7e34ff32950a144  ./bank_map.csv
+    e31ba6d929ae627025c3461e2adb12cb757663502933f846e8608f4186419eb9  ./size.rpt
+    28b63690e72743937b59f75bf7cb14e906634024632b21f940a31ac8459e3301  ./tfm_slice/tfm_slice.FF.lib
+    8d8eeebad5996e96a1325008baf9ee92485d2ebbabbf34969e37c4cc747bf01f  ./tfm_slice/tfm_slice.SS.lib
+    54fc687d14cd38e0f5ba63b59fc3dc6da6a7fefb274d6b24ad9c49f25a6dda19  ./tfm_slice/tfm_slice.TT.lib
+    4ddfc3ae155e2819dfd06a4223b8b28aa82a794a01c65f8804c8815de2725d9a  ./tfm_slice/tfm_slice.def
+    822b82b40dc157c2aaead22b2376fe30b9c35c003a8cc9237251629f4269731d  ./tfm_slice/tfm_slice.func.sdc
+    4436f50913497dbfb1a23e31b0a9e3ad16694727cffbd17b3d248471f29483f5  ./tfm_slice/tfm_slice.gds
+    0d27c4425033fd72aa451b309a9270c4f7753151f26cc40145828f4e5b041cf4  ./tfm_slice/tfm_slice.lef
+    3a5a6e9df81cabee18e542f4660a8b1ede30f6d6114ac16cde47b08df126f0a4  ./tfm_slice/tfm_slice.shift.sdc
+    e4f9dfaf9b267ffb61fe435bd0e8f4aa6e0328adcc41c8f9ca092c13dce724b6  ./tfm_slice/tfm_slice.spef
+    9a7f9be412e229d32e8a92a629c8dd4cc05dcf7c2f2e7f1ec713327ce587973d  ./tfm_slice/tfm_slice.v
+    5837b8b67082472d7ebb7583f4b026c13e1b721adddc24523e713fc3e591ebf4  ./tfm_top/pins.csv
+    d0ef1461dcb11f0692c56994199080ed3b50adfff487677ba807f4be03c4de6c  ./tfm_top/pins.rst
+    598592e4a2bbddc432e5745d9bdfc45552a2a88680a6d0684418489b0daa5577  ./tfm_top/tfm_top.FF.lib
+    24dbc558197171ac8f42b508f81422e1b34c71c4b05fa1215d73b1e2b9e92d57  ./tfm_top/tfm_top.SS.lib
+    9005e888dce81a57d98f05b55f66c436df88d7cee5732e2350df2ec17f297087  ./tfm_top/tfm_top.TT.lib
+    9f030f90f594b51d21d49c7e7697b9d8dedb18b2c778366a41d0ae5538cfe833  ./tfm_top/tfm_top.def
+    adb0ae9f3a79acfb7935d25a660225b658a64e2908f218246172b1f382f454e5  ./tfm_top/tfm_top.func.sdc
+    d4e5e09b7cb581c934aab5df2d920e37f8dffcf361c40d1f28492d960611ba65  ./tfm_top/tfm_top.gds
+    93203c013889a04f345e41b2065a507803bd89600f026494a6b5eeca250bf3b0  ./tfm_top/tfm_top.lef
+    1365ebb984fb3d8848981109a25a6e958540daf3e801ad75848e72fc7fa7a40c  ./tfm_top/tfm_top.shift.sdc
+    ff463c1ea05508eaa37736fb8a92681923964d859db62a11cc2b6c248e94abde  ./tfm_top/tfm_top.spef
+    d9ecec4222ccd0fea3606bf59f1ff24cf7f5b67793faf43e4e96c85f0e2e4971  ./tfm_top/tfm_top.v

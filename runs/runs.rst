@@ -60,9 +60,12 @@ top H8                     top    ECO           +10.6    0        +7.6     none 
 top H9                     top    ECO           +19.3    0        +7.6     none       0      337,679     hold_recovery
 slice F3                   slice  ECO           +11.3    0        +6.5     none       0      125,155     hold_recovery
 top F3                     top    ECO           +19.3    0        +7.6     none       0      337,679     hold_recovery
+top S1                     top    function ECO  +19.3    0        +7.6     none       0      337,698     status_eco
 =========================  =====  ============  =======  =======  =======  =========  =====  ==========  =========
 
 The instance count of ``top H8`` was not read before its database was rebuilt as ``top H9``.
+``top S1`` is ``top F3`` with the functional ECO of release 1.2 (STATUS reset seen), made on its routed
+database; its figures are the ECO stage's own, on its extraction.
 
 The whole sign-off runs are listed below. Their lines are in ``signoff_excerpts.rst`` and the figures of
 the latest recorded one in ``signoff.csv``. The run of
@@ -82,4 +85,7 @@ make signoff, empty build   f39b7c8  F2 again   slice PASS, top OPEN (ir, tool:)
 make signoff, stopped       e7a67b1  H6         slice FAIL (sdc, electrical, slack)  9
 make signoff, empty build   e33ffd1  F3         slice PASS, top OPEN (ir, tool:)     9
 --release, both levels      26da00f  F3         slice PASS, top FAIL (ir, tool:)     10
+make signoff, empty build   1634582  F3 again   slice PASS, top OPEN (ir, tool:)     11
+make signoff-eco --record   1634582  top S1     top_eco OPEN (ir, tool:)             11
+--release, tfm_top_eco      3b2e459  top S1     top_eco FAIL (ir, tool:)             12
 ==========================  =======  =========  ===================================  ====================

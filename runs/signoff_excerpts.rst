@@ -717,3 +717,113 @@ on ``ir`` alone, as in release 1.0 (section 8); its other 29 checks pass, the re
 project's own drop check stands in for the ``tool:`` row (1.70% VDD and 1.75% VSS, section 9). The release
 goes ahead from this routed database, and the top is not signed off. ``make handoff`` wrote the hand-off
 views from this build (``runs/handoff_release.rst``, section 2).
+
+11 Release 1.2 build
+====================
+
+From a clean checkout of commit 1634582 and an empty build folder, ``make signoff SIGNOFF_JOBS=12`` rebuilt
+release 1.1 in about an hour, with a CI run sharing the machine: tfm_slice SIGNOFF PASS with 29 checks (the record compared), tfm_top SIGNOFF OPEN
+with 29 checks passed and ``ir`` open, and all 11 project checks PASS, as in section 9. The slice's and the
+top's DEF, netlists, SPEF and the slice's views have the checksums of release 1.1 (Hand-off views of
+releases, section 3). ``make signoff-eco SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` then made the ECO, signed
+off the changed top and ran its own checks, in 35 minutes. Notes are left out, the reasons of the pending
+row are cut short, and the build folder's path is shortened to ``build``.
+
+::
+
+    signoff 1.6d: tfm_top_eco (block, asap7); logs in build/signoff/tfm_top_eco
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  structure    7 of 7 items passed, 50 s
+    PASS  placement    4 of 4 items passed, 54 s
+    PASS  crossings    6 of 6 items passed, 82 s
+    PASS  equiv        6 of 6 items passed, 84 s
+    PASS  parasitics   3 of 3 items passed, 104 s
+    PASS  electrical   13 of 13 items passed, 106 s
+    PASS  bench        17 of 17 items passed, 112 s
+    PASS  slack        36 of 36 items passed, 119 s
+    PASS  corners      11 of 11 items passed, 126 s
+    PASS  design       14 of 14 items passed, 142 s
+    PASS  coverage     3 of 3 items passed, 152 s
+    PASS  frozen       5 of 5 items passed, 154 s
+    PASS  rtl          6 of 6 items passed, 165 s
+    PASS  grid         7 of 7 items passed, 305 s
+    PASS  macros       7 of 7 items passed, 349 s
+    PASS  gatesim      24 of 24 items passed, 398 s
+    PASS  power        5 of 5 items passed, 404 s
+    PASS  clocks       22 of 22 items passed, 574 s
+    PASS  exceptions   3 of 3 items passed, 574 s
+    PASS  constrained  19 of 19 items passed, 575 s
+    PASS  sdc          24 of 24 items passed, 578 s
+    PASS  lvs          7 of 7 items passed, 671 s
+    PASS  mutants      2 of 2 items passed, 734 s
+    OPEN  ir           0 of 2 items passed, 906 s
+            fail drop/VDD: 9.7341 % (at most 2), 68.1 mV at u_slice_5 (312.727, 92.832) [open: tool: ...
+            fail drop/VSS: 9.3213 % (at most 2), 65.2 mV at u_slice_1 (313.217, 306.765) [open: tool: ...
+    PASS  routing      6 of 6 items passed, 1134 s
+    PASS  drc          3 of 3 items passed, 1928 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tfm_top_eco (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+The project's checks on the changed top (``build/signoff/tfm_top_eco.own_checks.txt``)::
+
+    PASS  rs-xcheck
+    PASS  rs-scan
+    PASS  rs-flat-timing
+    PASS  rs-slvt-share
+    PASS  rs-clocks
+    PASS  rs-top-drop
+    PASS  rs-ir-split
+
+12 Release 1.2 run
+==================
+
+``signoff run signoff/tfm_top_eco.toml --release -j 12 --out build/signoff/tfm_top_eco.release`` in the
+checkout and on the build of section 11, brought to commit 3b2e459, which adds only the record of section 11.
+It took 29 minutes. The slice's release run of section 10 stands for release 1.2, whose slice is unchanged.
+
+::
+
+    signoff 1.6d: tfm_top_eco (block, asap7); logs in build/signoff/tfm_top_eco.release
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 45 s
+    PASS  placement    4 of 4 items passed, 53 s
+    PASS  structure    7 of 7 items passed, 58 s
+    PASS  equiv        6 of 6 items passed, 96 s
+    PASS  bench        17 of 17 items passed, 114 s
+    PASS  parasitics   3 of 3 items passed, 115 s
+    PASS  electrical   13 of 13 items passed, 118 s
+    PASS  crossings    6 of 6 items passed, 126 s
+    PASS  slack        36 of 36 items passed, 128 s
+    PASS  corners      11 of 11 items passed, 132 s
+    PASS  frozen       5 of 5 items passed, 156 s
+    PASS  design       14 of 14 items passed, 156 s
+    PASS  coverage     3 of 3 items passed, 156 s
+    PASS  rtl          6 of 6 items passed, 213 s
+    PASS  grid         7 of 7 items passed, 290 s
+    PASS  macros       7 of 7 items passed, 324 s
+    PASS  power        5 of 5 items passed, 374 s
+    PASS  gatesim      24 of 24 items passed, 380 s
+    PASS  clocks       22 of 22 items passed, 492 s
+    PASS  exceptions   3 of 3 items passed, 492 s
+    PASS  constrained  19 of 19 items passed, 492 s
+    PASS  sdc          24 of 24 items passed, 495 s
+    PASS  lvs          7 of 7 items passed, 603 s
+    FAIL  ir           0 of 2 items passed, 760 s
+            fail drop/VDD: 9.7341 % (at most 2), 68.1 mV at u_slice_5 (312.727, 92.832) [open: tool: ...
+            fail drop/VSS: 9.3213 % (at most 2), 65.2 mV at u_slice_1 (313.217, 306.765) [open: tool: ...
+    PASS  mutants      2 of 2 items passed, 823 s
+    PASS  routing      6 of 6 items passed, 928 s
+    PASS  drc          3 of 3 items passed, 1722 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL tfm_top_eco (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
