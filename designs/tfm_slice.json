@@ -5,6 +5,7 @@
     "rtl/common/clock_gate.sv",
     "rtl/common/regfile_128x64.sv",
     "rtl/common/reset_sync.sv",
+    "rtl/common/revision.sv",
     "rtl/common/sram_256x32.sv",
     "rtl/common/sram_256x64.sv",
     "rtl/common/sync_2ff.sv",
@@ -48,6 +49,7 @@
       "rtl/common/clock_gate.sv",
       "rtl/common/regfile_128x64.sv",
       "rtl/common/reset_sync.sv",
+      "rtl/common/revision.sv",
       "rtl/common/sram_256x32.sv",
       "rtl/common/sram_256x64.sv",
       "rtl/common/sync_2ff.sv",

@@ -32,7 +32,10 @@ module host_fabric (
   input  logic        core_dropped
 );
 
-  localparam logic [31:0] ID_VALUE      = 32'h54464D02;
+  // ID: the block's code in the upper bytes, the revision in the lowest,
+  // drawn from the revision wrapper's tie cells.
+  localparam logic [23:0] ID_CODE       = 24'h54464D;
+  localparam logic [7:0]  ID_REVISION   = 8'h02;
   localparam logic [7:0]  MAX_START_BIN = 8'd128;
 
   // --------------------------------------------------------------------------
@@ -297,6 +300,15 @@ module host_fabric (
   end
 
   // --------------------------------------------------------------------------
+  // Revision byte
+  // --------------------------------------------------------------------------
+  logic [7:0] revision_byte;
+
+  revision #(.VALUE(ID_REVISION)) u_revision (
+    .rev (revision_byte)
+  );
+
+  // --------------------------------------------------------------------------
   // Read data
   // --------------------------------------------------------------------------
   always_comb begin
@@ -307,7 +319,7 @@ module host_fabric (
       3'd4:    ahb_hrdata = {23'd0, rows_copy};
       3'd5:    ahb_hrdata = {22'd0, layer1_copy};
       3'd6:    ahb_hrdata = {22'd0, layer2_copy};
-      3'd7:    ahb_hrdata = ID_VALUE;
+      3'd7:    ahb_hrdata = {ID_CODE, revision_byte};
       default: ahb_hrdata = '0;
     endcase
   end
