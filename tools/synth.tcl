@@ -41,6 +41,11 @@ close $list_file
 if {[info exists ::env(KEEP_MODULES)] && $::env(KEEP_MODULES) ne ""} {
   set_keep_hierarchy -in_place {*}$::env(KEEP_MODULES)
 }
+# Modules held whole, with the ports of the text and nothing passing their
+# borders (the revision wrapper), so their constants stay in them
+if {[info exists ::env(WHOLE_MODULES)] && $::env(WHOLE_MODULES) ne ""} {
+  set_keep_hierarchy -ports {*}$::env(WHOLE_MODULES)
+}
 read_rtl -top $design {*}$sources
 
 # ----------------------------------------------------------------------------
@@ -51,7 +56,13 @@ read_rtl -top $design {*}$sources
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
-set_tie_cells -high $tie_high -low $tie_low
+# With modules held whole, each constant output gets its own tie cell, so
+# each revision bit has a tie of its own that a metal-only change can swap.
+if {[info exists ::env(WHOLE_MODULES)] && $::env(WHOLE_MODULES) ne ""} {
+  set_tie_cells -high $tie_high -low $tie_low -per_port
+} else {
+  set_tie_cells -high $tie_high -low $tie_low
+}
 
 # ----------------------------------------------------------------------------
 # Constraints and synthesis
