@@ -73,8 +73,8 @@ floorplan-slice: synth-slice
 
 place-slice: floorplan-slice
 	$(STAGE) $(SLICE_DIR)/place.stamp \
-	  --in $(SLICE_DIR)/floorplan.$(PNR_DB) $(SLICE_SDC) flow/slice/place.tcl flow/scan_stitch.tcl $(TECH_FILES) \
-	  --out $(SLICE_DIR)/place.def $(SLICE_DIR)/place.$(PNR_DB) \
+	  --in $(SLICE_DIR)/floorplan.$(PNR_DB) $(SLICE_SDC) flow/slice/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(TECH_FILES) \
+	  --out $(SLICE_DIR)/place.def $(SLICE_DIR)/place.$(PNR_DB) $(SLICE_DIR)/spares.rpt \
 	  -- $(call pnr_run,flow/slice/place.tcl,$(SLICE_DIR),$(SLICE_DIR)/place.log)
 	$(STAGE) $(SLICE_DIR)/place_picture.stamp \
 	  --in $(SLICE_DIR)/place.def flow/picture.tcl $(TECH_FILES) \

@@ -33,9 +33,14 @@ proc scan_reorder::run {} {
   set flops {}
   set next [dict create]
   set has_prev [dict create]
+  set spares 0
   foreach inst [$block getInsts] {
     set si [$inst findITerm SI]
     if {$si eq "NULL" || [$inst findITerm QN] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      continue
+    }
     lappend flops $inst
     set prev [source_flop $si]
     if {$prev ne ""} {
@@ -104,7 +109,7 @@ proc scan_reorder::run {} {
       }
     }
   }
-  puts "scan reorder: $chains chains, $moved scan inputs restitched, $removed chain buffers removed"
+  puts "scan reorder: $chains chains, $moved scan inputs restitched, $removed chain buffers removed, $spares spare flops passed over"
 }
 
 scan_reorder::run

@@ -446,8 +446,10 @@ proc scan_stitch::run {report_file} {
   set domains       [dict create]
   set domain_flops  [dict create]
   set domain_counts [dict create]
+  # Spare flops stand with their clock tied off and belong to no chain
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] eq "NULL" || [$inst findITerm QN] eq "NULL"} {
+    if {[$inst findITerm SI] eq "NULL" || [$inst findITerm QN] eq "NULL" ||
+        [string match spare_* [$inst getName]]} {
       continue
     }
     set domain [clock_domain $inst $port_clocks]

@@ -60,6 +60,17 @@ puts "place: [llength $turn_registers] corner-turn input registers by their pins
 source flow/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Islands on a 5 x 4 grid over the logic, with more where a cell would stand
+# over 28 um from one, and two at the control registers. They come after the
+# stitch, so no chain takes a spare flop.
+source flow/spares.tcl
+set control_sites [spares::place_at_registers c 2 u_ctrl.* 12.0]
+spares::place_grid 5 4 50 28.0 $control_sites
+spares::hold
+
+# ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 # scan_en reaches every scan flop, so it gets its buffer tree here.
@@ -73,6 +84,8 @@ repair_design
 set setup_margin 7
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+spares::fix ""
+spares::write_table $results/spares.rpt
 optimize_mirroring
 check_placement -verbose
 

@@ -513,6 +513,19 @@ foreach inst $pass_registers {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Four islands at the host registers and a 9 x 3 grid over the channel, the
+# margins and the gaps, where the top's own logic stands. Each revision tie
+# gets its opposite beside it. They come after the stitch, so no chain takes
+# a spare flop.
+source flow/spares.tcl
+spares::place_at_registers h 4 u_host_if/* 20.0
+spares::place_grid 9 3 60 0 {}
+spares::tie_pairs *u_revision/* [spares::revision_bits $results/synth.v]
+spares::hold
+
+# ----------------------------------------------------------------------------
 # Port buffers and electrical repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
@@ -534,6 +547,8 @@ repair_timing -setup -setup_margin $setup_margin
 # Legalising stretches some of the long wires that repair has just buffered,
 # so repair runs once more on the legal places.
 detailed_placement
+spares::fix *u_revision/*
+spares::write_table $results/spares.rpt
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design

@@ -19,6 +19,10 @@ SLICE_VIEWS  := SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SS=$(SLICE_LIB_SS) SLICE_LIB_FF
 # every cell of a unit by its path
 TOP_UNITS   := ascan_rx host_if shot_ctrl corner_turn_xbar row_reduce image_tx pass_through
 
+# Modules that synthesis holds whole, with each constant output on a tie cell
+# of its own: the revision byte of ID
+TOP_WHOLE   := revision
+
 # $(call top_picture,DEF,PNG)
 top_picture = env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(SLICE_LEF) \
                 DEF_FILE=$(1) IMAGE_FILE=$(2) $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl
@@ -31,7 +35,7 @@ synth-top: platform $(TOP_BLOCKS)
 	$(STAGE) $(TOP_DIR)/synth.stamp \
 	  --in $(TOP_DIR)/rtl.f $(TOP_RTL) $(TOP_SDC) $(SLICE_LIB_SS) tools/synth.tcl $(TECH_FILES) \
 	  --out $(TOP_DIR)/synth.v \
-	  -- env KEEP_MODULES="$(TOP_UNITS)" \
+	  -- env KEEP_MODULES="$(TOP_UNITS)" WHOLE_MODULES="$(TOP_WHOLE)" \
 	     $(call synth_run,tfm_top,$(TOP_DIR)/rtl.f,$(TOP_SDC),$(TOP_DIR),$(SLICE_LIB_SS))
 
 # ----------------------------------------------------------------------------
@@ -51,8 +55,8 @@ pdn-top: floorplan-top
 
 place-top: pdn-top
 	$(STAGE) $(TOP_DIR)/place.stamp \
-	  --in $(TOP_DIR)/pdn.$(PNR_DB) $(SLICE_LEF) $(SLICE_LIB_SS) $(TOP_SDC) flow/top/place.tcl flow/scan_stitch.tcl flow/top/scan_gate.tcl $(TECH_FILES) \
-	  --out $(TOP_DIR)/placed.def $(TOP_DIR)/placed.$(PNR_DB) $(TOP_DIR)/place.rpt \
+	  --in $(TOP_DIR)/pdn.$(PNR_DB) $(TOP_DIR)/synth.v $(SLICE_LEF) $(SLICE_LIB_SS) $(TOP_SDC) flow/top/place.tcl flow/scan_stitch.tcl flow/top/scan_gate.tcl flow/spares.tcl $(TECH_FILES) \
+	  --out $(TOP_DIR)/placed.def $(TOP_DIR)/placed.$(PNR_DB) $(TOP_DIR)/place.rpt $(TOP_DIR)/spares.rpt \
 	  -- $(call pnr_run,flow/top/place.tcl,$(TOP_DIR),$(TOP_DIR)/place.log,$(SLICE_VIEWS))
 	$(STAGE) $(TOP_DIR)/place_picture.stamp \
 	  --in $(TOP_DIR)/placed.def $(SLICE_LEF) flow/top/picture.tcl $(TECH_FILES) \
