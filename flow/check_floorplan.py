@@ -11,6 +11,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import cell_counts  # noqa: E402
+import check_spares  # noqa: E402
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -247,8 +248,11 @@ def check_layers(layout, flow_scripts, faults, figures):
 
 def check_scan(layout, faults, figures):
     comps = layout["components"]
-    flops = {n for n, c in comps.items() if re.match(r"(DFF|SDF|DHL|DLL)", c["master"])}
+    # Spare flops stand on no chain, so they are passed over by name
+    spares = {n for n in comps if check_spares.is_spare(n)}
+    flops = {n for n, c in comps.items() if n not in spares and re.match(r"(DFF|SDF|DHL|DLL)", c["master"])}
     scan = {n for n in flops if comps[n]["master"].startswith("SDF")}
+    figures["spare_flops"] = sum(1 for n in spares if re.match(r"(DFF|SDF|DHL|DLL)", comps[n]["master"]))
     figures["flops"] = len(flops)
     figures["scan_flops"] = len(scan)
     if flops - scan:
@@ -305,6 +309,12 @@ def check_scan(layout, faults, figures):
         faults.append(f"chains hold {sum(lengths)} of {len(scan)} scan flops")
 
 
+def check_spare_cells(def_file, platform, faults, figures):
+    spare_faults = []
+    check_spares.check_level(def_file, "slice", platform, spare_faults, figures)
+    faults.extend(f"spares: {fault}" for fault in spare_faults)
+
+
 def main() -> int:
     parser = argparse.ArgumentParser(description="Hold a placed slice to its floorplan and scan targets.")
     parser.add_argument("--platform", type=Path, required=True)
@@ -330,6 +340,7 @@ def main() -> int:
     check_pins(layout, faults, figures)
     check_layers(layout, args.scripts, faults, figures)
     check_scan(layout, faults, figures)
+    check_spare_cells(def_file, args.platform, faults, figures)
 
     for name, value in figures.items():
         print(f"check_floorplan: {name:<24} {value if not isinstance(value, float) else f'{value:.2f}'}")

@@ -2,16 +2,20 @@
 # ============================================================================
 # check_top_floorplan.py  Holds the placed top to its floorplan targets
 # ============================================================================
-"""Usage: check_top_floorplan.py --results DIR --slice-lef LEF [--scripts TCL..]
+"""Usage: check_top_floorplan.py --results DIR --slice-lef LEF [--platform DIR] [--scripts TCL..]
           check_top_floorplan.py --self-test
 
-Reads DIR/placed.def and exits 1 on any fault, or when a file is missing."""
+Reads DIR/placed.def, and DIR/synth.v for the bits of the revision ties, and
+exits 1 on any fault, or when a file is missing."""
 
 import argparse
 import re
 import sys
 import tempfile
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import check_spares  # noqa: E402
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -304,7 +308,11 @@ def check_units(layout, plan, faults, figures):
         "channel": (plan["west"], channel_low, plan["east"], channel_high),
     }
     counts = {pattern.pattern: [0, 0] for pattern, _ in UNIT_PLACES}
+    spares = 0
     for name, comp in layout["components"].items():
+        if check_spares.is_spare(name):
+            spares += 1
+            continue
         if not comp["at"]:
             continue
         plain = name.replace("\\", "")
@@ -323,6 +331,7 @@ def check_units(layout, plan, faults, figures):
             faults.append(f"{outside} of {inside + outside} cells of {pattern.pattern} lie outside the {place}")
     figures["unit_cells_in_place"] = sum(inside for inside, _ in counts.values())
     figures["unit_cells_elsewhere"] = sum(outside for _, outside in counts.values())
+    figures["spares_passed_over"] = spares
 
     # Fences still in the layout hold their members
     for group, entry in layout["groups"].items():
@@ -339,7 +348,7 @@ def macro_half_width(plan):
     return (box[2] - box[0]) / 2
 
 
-def check(results: Path, slice_lef: Path, scripts) -> int:
+def check(results: Path, slice_lef: Path, scripts, platform=None) -> int:
     faults, figures = [], {}
     try:
         macro = read_slice_lef(slice_lef)
@@ -353,6 +362,16 @@ def check(results: Path, slice_lef: Path, scripts) -> int:
     check_layers(layout, scripts, faults, figures)
     check_taps(layout, faults, figures)
     check_units(layout, plan, faults, figures)
+
+    # The miniature layouts of the self-test hold no islands, so it leaves
+    # the spare cells out and says so.
+    if platform:
+        spare_faults = []
+        check_spares.check_level(results / "placed.def", "top", platform, spare_faults, figures,
+                                 results / "synth.v")
+        faults.extend(f"spares: {fault}" for fault in spare_faults)
+    else:
+        figures["spare_cells"] = "not checked"
 
     for key, value in figures.items():
         print(f"{key:22s} {value}")
@@ -441,6 +460,8 @@ def main() -> int:
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--results", type=Path)
     parser.add_argument("--slice-lef", type=Path)
+    parser.add_argument("--platform", type=Path, default=Path("build/platform/asap7"),
+                        help="platform copy with the cell LEFs, for the spare cells")
     parser.add_argument("--scripts", nargs="*", default=[])
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
@@ -448,7 +469,7 @@ def main() -> int:
         return self_test()
     if not args.results or not args.slice_lef:
         parser.error("--results and --slice-lef are needed")
-    return check(args.results, args.slice_lef, args.scripts)
+    return check(args.results, args.slice_lef, args.scripts, args.platform)
 
 
 if __name__ == "__main__":

@@ -69,6 +69,19 @@ check-levels: check-flat-timing check-slvt-share check-top-drop check-ir-split c
 
 .PHONY: check-flat-timing check-slvt-share check-top-drop check-ir-split check-clocks check-levels
 
+# Spare cells of one placed level. At the top, SPARES_NETLIST names the
+# synthesized netlist, whose revision module gives the bit of each tie.
+SPARES_DEF     ?= $(SLICE_DIR)/place.def
+SPARES_LEVEL   ?= slice
+SPARES_NETLIST ?=
+CHECK_SPARES    = $(PYTHON) flow/check_spares.py --level $(SPARES_LEVEL) --platform $(PLATFORM_DIR) \
+                  $(if $(SPARES_NETLIST),--netlist $(SPARES_NETLIST))
+
+check-spares:
+	$(CHECK_SPARES) --def $(SPARES_DEF)
+
+.PHONY: check-spares
+
 # ----------------------------------------------------------------------------
 # Tests
 # ----------------------------------------------------------------------------
@@ -104,3 +117,25 @@ test-level-checks:
 	  $(call pnr_run,flow/clock_report.tcl,$(CHECKS_TEST),$(CHECKS_TEST)/clock_report.pnr.log,LEVEL=top $(BAD_VIEWS)))
 
 .PHONY: test-level-checks
+
+# The spare check must refuse two copies of the placed layout and then pass
+# the layout itself. One copy lacks the grid island whose loss leaves the
+# widest gap, the other has an input of the first grid island off its tie.
+# The logs of expect_failure go with the copies.
+SPARES_TEST       := $(CHECKS_DIR)/spares
+SPARES_OPEN_INPUT := spare_g00_nand2a/A
+
+test-spares: CHECKS_TEST := $(SPARES_TEST)
+test-spares:
+	rm -rf $(SPARES_TEST)
+	mkdir -p $(SPARES_TEST)
+	$(CHECK_SPARES) --def $(SPARES_DEF) --damage island --out $(SPARES_TEST)/no_island.def
+	$(CHECK_SPARES) --def $(SPARES_DEF) --damage input --input $(SPARES_OPEN_INPUT) \
+	  --out $(SPARES_TEST)/open_input.def
+	@$(call expect_failure,spares_no_island,grid islands\|from an island,\
+	  $(CHECK_SPARES) --def $(SPARES_TEST)/no_island.def)
+	@$(call expect_failure,spares_open_input,input $(SPARES_OPEN_INPUT) is open,\
+	  $(CHECK_SPARES) --def $(SPARES_TEST)/open_input.def)
+	$(CHECK_SPARES) --def $(SPARES_DEF)
+
+.PHONY: test-spares

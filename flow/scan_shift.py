@@ -157,6 +157,11 @@ def chain_lengths(chains: dict, block_chains: dict) -> list:
 INSTANCE   = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^(),{}]*?)\s*\)")
 
+# Spare cells stand on no chain: every input is on a tie and every output is
+# open, so they are passed over by name.
+SPARE      = re.compile(r"^spare_")
+SPARE_CELL = re.compile(r"^\s*(\w+)\s+\\?(spare_\S+)\s*\(", re.M)
+
 
 def plain(name: str) -> str:
     return name.strip().lstrip("\\").replace("\\", "")
@@ -179,6 +184,8 @@ def read_instances(text: str) -> dict:
 def chain_flops(instances: dict, first: str) -> list:
     readers = {}
     for name, (cell, pins) in instances.items():
+        if SPARE.match(name):
+            continue
         for pin in ("SI", "A"):
             if pin in pins:
                 readers.setdefault(pins[pin][2], []).append((name, pin, cell))
@@ -201,6 +208,11 @@ def chain_flops(instances: dict, first: str) -> list:
             break
         flops.append(flop)
     return flops
+
+
+def spare_cells(netlist: Path) -> tuple:
+    cells = [cell for cell, _ in SPARE_CELL.findall(netlist.read_text())]
+    return len(cells), sum(1 for cell in cells if re.match(r"(DFF|SDF|DHL|DLL)", cell))
 
 
 def damage_chain(netlist: Path, first: str, fault: str, target: Path) -> str:
@@ -269,6 +281,9 @@ def main() -> int:
     files += [str(netlist), "tb/scan_tb.sv"]
     (options.out / "scan.f").write_text("\n".join(files) + "\n")
     print(f"scan shift: {count} cell models, {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops")
+    for level_netlist in filter(None, (options.netlist, options.block_netlist)):
+        spares, spare_flops = spare_cells(level_netlist)
+        print(f"scan shift: {level_netlist}: {spares} spare cells passed over, {spare_flops} of them flops")
     return 0
 
 
