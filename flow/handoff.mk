@@ -62,10 +62,18 @@ handoff_level = for view in gds def v spef; do \
                 cp $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1).$(corner).lib) \
                    $(foreach mode,$(MODES),$(BUILD)/$(1)/views/$(1).$(mode).sdc) $(HANDOFF_DIR)/$(1)/
 
+# Spare cells of each level and the top's revision tie pairs, in FOLDER/LEVEL
+# $(call spare_tables,FOLDER)
+spare_tables = $(PYTHON) flow/spare_table.py --level slice --def $(SLICE_DIR)/final.def \
+                 --csv $(1)/tfm_slice/tfm_slice.spares.csv && \
+               $(PYTHON) flow/spare_table.py --level top --def $(TOP_DIR)/final.def --netlist $(TOP_DIR)/synth.v \
+                 --csv $(1)/tfm_top/tfm_top.spares.csv --revision-csv $(1)/tfm_top/tfm_top.revision.csv
+
 handoff: gds-top views-slice views-top sdc-modes
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/tfm_slice $(HANDOFF_DIR)/tfm_top
 	$(call handoff_level,tfm_slice)
 	$(call handoff_level,tfm_top)
+	$(call spare_tables,$(HANDOFF_DIR))
 	$(PYTHON) flow/bank_map.py --slice-def $(SLICE_DIR)/final.def --top-def $(TOP_DIR)/final.def \
 	  --platform $(PLATFORM_DIR) --out $(HANDOFF_DIR)/bank_map.csv
 	$(PYTHON) flow/pin_table.py --def $(TOP_DIR)/final.def \
@@ -75,6 +83,10 @@ handoff: gds-top views-slice views-top sdc-modes
 	sed -e "s|@SOURCE@|$$(git describe --always --dirty=' with uncommitted changes')|" \
 	    -e "s|@BUILD@|$(BUILD)|" -e "s|@CONSTRAINTS@|$(CONSTRAINTS)|" flow/handoff_notes.rst.in > $(HANDOFF_DIR)/README.rst
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+
+# The hand-off's spare tables, written beside each level's final layout
+spare-tables: gds-top
+	$(call spare_tables,$(BUILD))
 
 # ----------------------------------------------------------------------------
 # Figures of the documents
@@ -87,4 +99,4 @@ size: gds-top
 pin-table: gds-top
 	$(PYTHON) flow/pin_table.py --def $(TOP_DIR)/final.def
 
-.PHONY: views-top sdc-modes handoff size pin-table
+.PHONY: views-top sdc-modes handoff size pin-table spare-tables

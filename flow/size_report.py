@@ -16,14 +16,17 @@ SLICE_MACROS = 18
 # tree, hold and repair cells but no taps, fill or macros
 PLANNED = {"slice": 36000, "top": 25000}
 
-KINDS = ("registers", "hold buffers", "clock tree", "other logic", "taps", "fill and decap", "macros")
+KINDS = ("registers", "hold buffers", "clock tree", "other logic", "spares", "taps", "fill and decap", "macros")
 LOGIC = KINDS[:4]
 
 
 # Buffers are told by the names that the router gives them, which stand
-# after the path of the unit that holds them.
+# after the path of the unit that holds them. Spares go first, since the
+# islands hold flops too.
 def kind_of(name: str, master: str) -> str:
     leaf = re.split(r"[/.]", name.replace("\\", ""))[-1]
+    if name.replace("\\", "").startswith("spare_"):
+        return "spares"
     if master.startswith(("fakeram", "fakeregfile")) or master == "tfm_slice":
         return "macros"
     if master.startswith("TAPCELL"):
@@ -97,8 +100,9 @@ def main() -> int:
         f"  slice  {args.slice_def}",
         f"  top    {args.top_def}",
         "",
-        "Logic is every instance but taps, fill, decap and macros: registers, hold buffers, clock-tree",
-        "buffers and gates, and the other logic with its repair buffers.",
+        "Logic is every instance but spares, taps, fill, decap and macros: registers, hold buffers,",
+        "clock-tree buffers and gates, and the other logic with its repair buffers. Spares are the",
+        "cells of the spare islands and the revision spares (spare_*), inputs tied low, outputs open.",
         "",
         f"{'Part':<16}{'Copies':>7}{'Logic':>10}" + "".join(f"{kind.capitalize():>16}" for kind in KINDS) +
         f"{'Placed':>12}",
