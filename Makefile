@@ -5,7 +5,7 @@
 FLOW_HOME    ?= /opt/orfs/flow
 BUILD        := build
 PLATFORM_DIR := $(BUILD)/platform/asap7
-THREADS      ?= 4
+THREADS      ?= 8
 PYTHON       ?= python3
 OPENROAD     ?= openroad
 STAGE        := $(PYTHON) flow/stage.py
