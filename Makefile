@@ -178,11 +178,6 @@ include flow/checks.mk
 include flow/measure.mk
 
 # ----------------------------------------------------------------------------
-# Functional ECO of release 1.2
-# ----------------------------------------------------------------------------
-include eco/eco.mk
-
-# ----------------------------------------------------------------------------
 # Final netlists and equivalence
 # ----------------------------------------------------------------------------
 # Each level's routed netlist is proved against the level's RTL. The top

@@ -31,12 +31,14 @@ ci-flow-slice: gds-slice views-slice
 	$(SIGNOFF) run signoff/tfm_slice.toml --early $(SLICE_DIR)/place.def --out $(CI_OUT)/tfm_slice.early || \
 	  $(PYTHON) flow/listed.py --report $(CI_OUT)/tfm_slice.early/report.json
 	$(MAKE) check-floorplan
+	$(MAKE) test-spares
 
 ci-flow-top: ci-flow-slice gds-top
 	$(PYTHON) flow/check_flow.py --level top --report $(TOP_DIR)/place.rpt
 	$(SIGNOFF) run signoff/tfm_top.toml --early $(TOP_DIR)/placed.def --out $(CI_OUT)/tfm_top.early || \
 	  $(PYTHON) flow/listed.py --report $(CI_OUT)/tfm_top.early/report.json
 	$(MAKE) check-top-floorplan
+	$(MAKE) test-spares SPARES_LEVEL=top SPARES_DEF=$(TOP_DIR)/placed.def SPARES_NETLIST=$(TOP_DIR)/synth.v
 
 # Coverage of the RTL by the bench at each level
 ci-coverage-%:
@@ -67,7 +69,7 @@ ci-levels: ci-flow-top
 # Whole CI
 # ----------------------------------------------------------------------------
 ci: ci-lock ci-model ci-bench-tfm_top ci-bench-tfm_slice ci-coverage-tfm_top ci-coverage-tfm_slice \
-    ci-flow-slice ci-flow-top ci-equiv ci-scan ci-levels ci-checks ci-eco
+    ci-flow-slice ci-flow-top ci-equiv ci-scan ci-levels ci-checks
 	@echo "CI: every step passed"
 
 .PHONY: ci ci-lock ci-model ci-flow-slice ci-flow-top ci-equiv ci-scan ci-levels ci-checks
