@@ -8,7 +8,8 @@ Enzara-TFM design review
 The architecture plan of Enzara-TFM was reviewed before design work by readers who had no part in it and had
 only the requirements and the plan. Every finding comes with a case that fails in the plan as it then stood.
 The plan was fixed, and the Specification and the Interface document describe the fixed design. Findings R1
-to R17 come from that review. S1 and S2 were found afterwards in a reading of the fixed plan.
+to R17 come from that review. S1 and S2 were found afterwards in a reading of the fixed plan. Findings R18 to
+R22 come from the review of the plan of release 1.3 and are listed in section 5.
 
 2 Findings
 ==========
@@ -148,3 +149,54 @@ C4   Does a core reset still clear a row     The new registers' valid bit is res
      in flight?                              with the pair sums' own.
 ===  ======================================  ========================================  ===================
 
+5 Findings on release 1.3
+=========================
+
+Release 1.3 takes the change of release 1.2 into the RTL and the testbench, lays both levels out again from
+synthesis with spare cells, and draws the revision byte of ID from tie cells. The findings on its plan are
+listed below in the form of section 2. The sign-off runs are named by the make targets of CI.
+
+===  ======================================  ========  ================================  ===================
+No.  Failing case                            Severity  Fix, or reason for none           Covered by
+===  ======================================  ========  ================================  ===================
+R18  With the RTL change folded and the      serious   The bench patch is folded into    the sign-off's lock,
+     bench change left as a patch, the                 ``tb/``, and the locked           design and bench
+     locked testbench requires STATUS[4] to            testbench holds it                checks at both
+     read 0 and ID 0x54464D01, and fails on                                              levels in CI
+     the new RTL                                                                         (``make
+                                                                                         ci-bench-tfm_top``,
+                                                                                         ``ci-bench-tfm_slice``)
+R19  Spare scan flops are stitched into the  serious   Every input of a spare flop, SI   floorplan and scan
+     chains and reordered with them, and               and SE among them, is tied low,   checks on both
+     the shift and floorplan checks count              and the flops carry no            placed levels in CI
+     them in the chain lengths. A                      dont_touch. The stitch, the       (``make
+     dont_touch flop stops the clock tree              reorder, the shift builder and    check-floorplan``,
+     builder                                           the floorplan checks pass over    ``check-top-floorplan``,
+                                                       ``spare_`` instances by name      ``test-spares``),
+                                                                                         scan shift through
+                                                                                         every chain (``make
+                                                                                         scan-slice
+                                                                                         scan-top``)
+R20  Spare islands at the host registers     minor     Four islands at the top's host    spare tables of the
+     too small for a change the size of                registers, each of 22 cells and   hand-off, and the
+     release 1.2's (one scan register and              about 24 gate equivalents, which  mapping of the
+     15 gates, about 34 gate equivalents)              together take the change          release 1.2 change
+     leave such a change to new cells and                                                onto the host
+     new base layers                                                                     islands in the
+                                                                                         release record
+R21  The ECO's patches no longer apply to    serious   Patches, make stages (``rs-*``,   CI and ``make
+     RTL that holds the change, so the ECO             ``signoff-eco``,                  signoff`` from a
+     step of CI fails, and its sign-off                ``handoff-eco``, ``ci-eco``),     clean checkout
+     configuration and pending row stand               configuration, design
+     for a layout that is no longer built              description and pending row
+                                                       leave main. Release 1.2 is
+                                                       rebuilt from its own commit, and
+                                                       the general procedures stay as
+                                                       the ECO library
+R22  Library tie cells instanced in the RTL  minor     A behavioural wrapper,            the bench on the
+     for the revision byte need the                    ``revision``, held whole by       RTL and on the
+     library's cell models in the bench,               synthesis with a tie cell for     netlist, and the
+     and a revision byte written as a                  each constant output. The change  sign-off's ``equiv``
+     constant is folded into the read logic            is stated as an RTL change after  and ``rtl`` checks
+     with no tie of its own to swap                    the freeze, with its reason       at the top
+===  ======================================  ========  ================================  ===================

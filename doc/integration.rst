@@ -20,6 +20,11 @@ the delivered views from it (Sign-off report excerpts, sections 7 and 8). Sectio
 of release 1.1, runs ``slice F3`` and ``top F3`` at commit e33ffd1, whose flow repairs hold with less margin
 and regroups the scan chains by clock leaf (Hold and clock-latency recovery).
 
+Release 1.3 lays both levels out again from synthesis, with the outline, pins, floorplan, power grid,
+clocks, constraints and locked limits of release 1.1, and adds the spare cells of section 9. The measured
+figures of these notes were not taken again on its layouts and belong to the runs named with them. The
+figures of its release build are kept in its run records.
+
 2 Hand-off views
 ================
 
@@ -53,6 +58,10 @@ Bank map  slice                                     every macro of every slice w
 Pins      top                                       every signal pin with its edge, layer and place
                                                     (``pins.csv``), and the table of section 3 (``pins.rst``)
 Size      both                                      instances placed over the die by kind (``size.rpt``)
+Spares    slice, top                                every spare cell with its cell, place, orientation and island
+                                                    (``LEVEL.spares.csv``, section 9.1)
+Revision  top                                       each bit of the revision byte with its tie and the opposite
+                                                    spare beside it (``tfm_top.revision.csv``, section 9.4)
 ========  ==========  ============================  ==============================================================
 
 The hand-off also holds its notes (``README.rst``), which name the commit it was written at, and the
@@ -79,6 +88,11 @@ the views are gathered without remaking the layouts by naming the layout targets
     make -o handoff check-withdrawn
 
 The hand-off notes name the commit, the databases and the constraints that the views were written from.
+``make handoff`` fails where a spare cell belongs to no island, an island lacks a cell, a spare cell is not
+fixed, or a revision bit has no opposite tie beside it.
+
+Release 1.2 changed the routed top of release 1.1 in place, with scripts and make targets that stay at its
+own commit (1634582). Its hand-off is written from a checkout of that commit with that commit's targets.
 
 The steps that write the views are listed below.
 
@@ -91,6 +105,9 @@ Target or script                 Writes
 ``flow/bank_map.py``             bank map from the final DEF of both levels and the macro abstracts
 ``flow/pin_table.py``            pin list and table from the top's final DEF (also ``make pin-table``)
 ``flow/size_report.py``          size report from the final DEF of both levels (also ``make size``)
+``flow/spare_table.py``          spare tables from the final DEF of both levels, and the revision table
+                                 with the bit of each tie from the top's synthesised netlist (also
+                                 ``make spare-tables``)
 ``flow/handoff_notes.rst.in``    template of the hand-off notes
 ===============================  ========================================================================
 
@@ -373,11 +390,107 @@ of odd length returns each bit inverted, L shift cycles after it entered. The ch
 runs ``slice F2`` and ``top F2``. The top's chains are stitched by location after placement, so the split of
 its ``core_clk`` flops over ports 96 to 102 comes with its layout. A chain holds at most 1,000
 flops of one clock domain and never ends on the first stage of a synchroniser. The macros are not on the
-chains, and the block has no memory BIST. In ``func`` the top's scan outputs are gated by ``scan_en`` and
-read 0.
+chains, and the block has no memory BIST. Neither are the spare flops (section 9.1), whose SI and SE are
+tied low. In ``func`` the top's scan outputs are gated by ``scan_en`` and read 0.
 
-9 Known limits
-==============
+9 Metal-only changes
+====================
+
+9.1 Spare cells
+---------------
+
+Both levels hold islands of spare cells, placed, fixed and tied off, so that a change of the logic can be
+made in the metal layers while the base layers stay as released. An island holds 22 cells named
+``spare_<island>_<role>``: a ``tielo``, a ``tiehi``, two scan flops and 18 gates, about 24 two-input gate
+equivalents in all. Every input is on the island's net ``spare_<island>_lo``, which its ``tielo`` drives,
+and every output is open. The Specification, section 8.6, gives the roles, the counts and the rules that
+the layout is held to.
+
+The islands of each level are listed below. ``LEVEL.spares.csv`` of the hand-off gives every spare with its
+cell, place and island. The slice's table gives one slice in its own coordinates, and each of the eight
+slices of the top holds the same cells, moved and turned with its instance.
+
+=====  ==============  ==========================================================================
+Level  Islands         Place
+=====  ==============  ==========================================================================
+slice  ``c1``, ``c2``  at the control registers (``u_ctrl``)
+slice  ``g00`` and on  on a 5 x 4 grid over the logic, with more added until every logic cell lies
+                       within 28 um of an island
+top    ``h1`` to       at the host registers (``u_host_if``)
+       ``h4``
+top    ``g00`` and on  on a 9 x 3 grid of boxes of 89 x 133 um over the channel, the gaps and the
+                       margins
+=====  ==============  ==========================================================================
+
+The revision spares of the top (section 9.4) belong to no island, and no change takes them for logic.
+
+9.2 Making a change
+-------------------
+
+A change uses the islands in the steps below. The procedures of the ECO library carry out each step on the
+routed database (Functional ECO procedures of a routed layout, sections 2 and 3).
+
+1. Find the cells and nets that the change touches by the RTL's register and port names, and the spares by
+   their names.
+2. Take the cells of the island nearest to the logic that the change touches, and those of the next nearest
+   island where one is not enough. For a change of the host registers the host islands come first.
+3. Take each input that the change uses off ``spare_<island>_lo`` and connect it to its new net. A constant
+   1 comes from the island's ``tiehi``, and the unused inputs stay tied low. A spare flop's CLK is
+   connected to a clock net of its domain like any other input, and its SI and SE stay tied low, so that it
+   stays off the scan chains.
+4. Route the touched nets again by incremental global and detailed routing, with every other wire as it was.
+5. Compare every wire with the start layout, and record the touched nets, the nets routed again and every
+   neighbour whose wire the router moved.
+6. Time the changed paths at every corner, and sign the changed level off again.
+
+A spare is free while every input is on its tie net and every output is open, so a taken spare is never
+offered again. A change that needs a cell kind that no island holds, or more cells than the islands nearby
+hold, adds cells in runs of fill and changes the base layers (Functional ECO procedures of a routed layout,
+section 5).
+
+9.3 Size of a change
+--------------------
+
+The change of release 1.2 serves as the worked example of size. It added STATUS[4] (reset seen) and the ID
+0x54464D02 with one scan register and 15 gates. In release 1.3 it is part of the RTL, so it is a measure of
+the islands and not a change to be made. It is compared below with one island and with the four host
+islands.
+
+==========================  ==================  ==========  =================
+Item                        Release 1.2 change  One island  Four host islands
+==========================  ==================  ==========  =================
+Scan flops                  1                   2           8
+Gates                       15                  18          72
+Two-input gate equivalents  about 34            about 24    about 96
+==========================  ==================  ==========  =================
+
+The change takes more than one island and fits the four host islands. The release record of release 1.3
+maps it onto them cell by cell.
+
+9.4 Revision byte
+-----------------
+
+The revision byte of ID (Interface, section 5.2) is drawn from eight tie cells in the fabric side of the
+host interface, one a bit, named ``u_host_if/u_fabric.u_revision/_NN_``. Beside each stands the opposite
+tie, ``spare_rev<b>_tiehi`` or ``spare_rev<b>_tielo``, 0.16 to 0.8 um away, with its output open. Both
+cells of a pair are fixed, and they and the bit's net carry dont_touch. ``tfm_top.revision.csv`` of the
+hand-off names each pair with the bit, the value that the layout gives it, the cell that drives it, both
+cells with their places, and their distance (Enzara-TFM hand-off views, section 4).
+
+A new revision byte is set as follows.
+
+1. Find each bit whose value changes in the revision table.
+2. Move the net of each such bit from its tie to the spare beside it, on M1 and M2. The tie stays in place
+   with its output open.
+3. Set ``ID_REVISION`` in ``host_fabric``, which gives the wrapper its ``VALUE``, and the ID that the
+   testbench requires to the new byte, so that the equivalence check and the testbench agree with the
+   layout.
+
+Revision 0x03, for example, changes bit 0 alone, whose net moves from its TIELOx1 to ``spare_rev0_tiehi``.
+The revision table of the changed layout then shows ``spare`` as the driver of bit 0.
+
+10 Known limits
+===============
 
 The limits below are part of the design and are not faults.
 
@@ -414,4 +527,10 @@ No.  Limit                                                    Effect
                                                               a large share of a weak image
 12   The timing views cover ``func`` only                     shift timing is taken from the netlists, the
                                                               SPEF and the ``shift`` SDC
+13   The top's spare islands reach only as far as its grid    a top cell can stand up to 84 um from the
+     boxes                                                    nearest island, against 26.1 um in the slice,
+                                                              so a change at the top can need long wires or
+                                                              cells from more than one island. Reaching
+                                                              every top cell within 30 um would take about
+                                                              100 islands, 5% of the top's logic
 ===  =======================================================  ==============================================

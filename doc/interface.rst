@@ -276,7 +276,7 @@ Address             Name        Access  Reset       Fields
 0x0000C             ROWS        RW      0           [8:0] rows per shot minus one (1 to 512 rows)
 0x00010             LAYER1_ROW  RW      0           [9:0] first row of layer 1
 0x00014             LAYER2_ROW  RW      0           [9:0] first row of layer 2
-0x0001C             ID          R       0x54464D02  [31:0] identifier
+0x0001C             ID          R       0x54464D02  [31:8] block code 0x54464D, [7:0] revision byte
 0x20000 to 0x203FC  TWIDDLE     W       none        entry k = addr[9:2], written to every slice
 0x40000 to 0x5FFFC  TABLE       W       none        slice addr[16:14], layer addr[13:12], index i =
                                                     addr[11:2]
@@ -289,6 +289,11 @@ skipped when its first row is not below the next one's. A TWIDDLE word holds W(k
 31:16 and the cosine part in bits 15:0, both Q1.15. A TABLE word holds the rotation factor of slot q = i div
 16 and local frequency fl = i mod 16 for that layer, Q in bits 31:16 and I in bits 15:0, Q1.15. The memories
 are not cleared by any reset and must be loaded after power-up.
+
+ID is a constant. Its revision byte reads 0x02 in this release and is drawn from one tie cell a bit, which
+a change in the metal layers alone can swap for the opposite tie beside it (Specification, section 8.7). A
+later layout of the same base layers can therefore read another revision byte, while bits 31:8 stay
+0x54464D.
 
 5.3 STATUS
 ----------
@@ -334,8 +339,8 @@ Both, in either order     1, set from the first to take effect until the later i
 ========================  ==========================================================================
 
 A STATUS write that answers OKAY in the same cycle as a reset takes effect on the fabric side leaves the
-bit set, because the reset wins over the clear. Release 1.1 has no such bit: its STATUS[4] is reserved and
-reads 0, and its ID reads 0x54464D01.
+bit set, because the reset wins over the clear. Release 1.1 has no such bit. Its STATUS[4] is reserved and
+reads 0, and its ID reads 0x54464D01, so a host can tell from the revision byte whether the bit exists.
 
 5.4 Responses
 -------------
@@ -405,7 +410,7 @@ Address                       Read data
 CTRL and the setup registers  the fabric copy, which changes at the data phase of a write, before the core
                               applies it
 STATUS                        the fields of section 5.3
-ID                            0x54464D02
+ID                            0x54464D02, the revision byte in bits 7:0 (section 5.2)
 TWIDDLE, TABLE, TABLE_ALL     0, with OKAY
 ============================  ============================================================================
 

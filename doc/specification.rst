@@ -25,6 +25,10 @@ This release is rebanked for a memory release that withdraws the 256x128 single-
 word of four lanes is now held in two 256x64 macros, a low macro for lanes 0 and 1 and a high macro for
 lanes 2 and 3, each with its own address and control registers at its pins.
 
+Both levels carry islands of spare cells, so that a later change of the logic can be made in the metal
+layers alone. The revision byte of the ID register is drawn from tie cells that such a change can swap
+(sections 8.6 and 8.7).
+
 The sizing parameter ``LANES`` is the number of rotation lanes of a slice. Each lane rotates one bin a
 cycle, so a depth row takes 1,024 / ``LANES`` cycles, rounded up. The design uses 4 lanes, which gives 256
 cycles a row and 131,072 cycles for a 512-row shot. The RTL accepts 2 to 4 lanes, and only 4 meets the
@@ -34,8 +38,8 @@ throughput target.
 ==================
 
 The two levels are listed below. Planned instance counts include scan, clock tree, hold and repair cells
-as placed, and leave out taps, fill, decap and macros. The last column gives that count as routed, from the
-routed databases of release 1.1 (runs ``slice F3`` and ``top F3``, commit e33ffd1).
+as placed, and leave out spare cells, taps, fill, decap and macros. The last column gives that count as
+routed, from the routed databases of release 1.1 (runs ``slice F3`` and ``top F3``, commit e33ffd1).
 
 =====  =============  ======  ==================  ===============  ===============
 Level  Module         Copies  Planned instances   Macros           Logic as routed
@@ -46,7 +50,8 @@ Chip   both levels    1       313,000 (estimate)  144              443,728
 =====  =============  ======  ==================  ===============  ===============
 
 The instances placed over the die are counted by kind below, by ``make size`` from the final DEF of each
-level. Logic is every instance but taps, fill, decap and macros.
+level. Logic is every instance but spare cells, taps, fill, decap and macros. The layouts of release 1.1
+counted here hold no spare cells.
 
 ==============  ======  =======  =========  ============  ==========  ===========  ======  ==============  ======  =========
 Part            Copies  Logic    Registers  Hold buffers  Clock tree  Other logic  Taps    Fill and decap  Macros  Placed
@@ -67,6 +72,10 @@ pass-through inputs, the row reduction and the A-scan receiver, whose port paths
 clock trees. Release 1.0 held 3,814 hold buffers in each slice and 11,354 at the top (52,973 and 50,710
 logic instances); the record Hold and clock-latency recovery gives the causes and fixes. Fill and decap
 cells are 63% of the placed instances, because the flow fills every free site of the rows.
+
+Spare cells (section 8.6) are counted apart from logic, because they are neither planned instances nor
+logic added to reach a size, and ``make size`` gives them a column of their own. From release 1.3 on, a
+slice holds 594 and the top 514, of which 8 are the revision spares.
 
 Each slice holds the macros below. Sizes are those of the platform's abstracts.
 
@@ -487,6 +496,9 @@ Module                Instance                Place      Function
                       ``u_slice_7``
 ====================  ======================  =========  ==================================================
 
+``host_if`` takes the revision byte of ID from an instance of the ``revision`` wrapper in its fabric side,
+``u_fabric.u_revision`` (section 8.7).
+
 Slices 0 to 3 form the north row and slices 4 to 7 the south row (planned), each from west to east, so
 slices s and s+4 face each other across the channel. The north row is placed R0 and the south row MX, so
 every slice has its pins on the edge that faces the channel.
@@ -666,6 +678,120 @@ Slice origins, y           south row 0, north row H + c   0 and 213.840 um      
 The channel is the least height from 28 um that keeps the die height on the 0.27 um rows and the margins on
 the 0.432 um column step. With W = 162.432 um and H = 185.76 um, 2H + c = 399.6 um and the width is twice
 that, 799.2 um.
+
+8.6 Spare cells
+---------------
+
+Spare cells are placed at both levels, so that a change of the logic after release can be made in the metal
+layers while the base layers stay as released. They stand in islands of 22 LVT cells, in two rows about 5
+um wide. Besides its two ties an island holds 20 cells, about 24 two-input gate equivalents. Every spare is
+named ``spare_<island>_<role>``, and the cells of an island are listed below by role. Each master carries
+the suffix ``_ASAP7_75t_L``.
+
+================  =========================================================================  =====
+Kind              Roles and masters                                                          Cells
+================  =========================================================================  =====
+Ties              ``tielo`` (TIELOx1), ``tiehi`` (TIEHIx1)                                   2
+Scan flops        ``sdf0``, ``sdf1`` (SDFHx1)                                                2
+Inverters         ``inv0``, ``inv1`` (INVx2)                                                 2
+Buffers           ``buf0``, ``buf1`` (BUFx2)                                                 2
+Two-input gates   ``nand2a``, ``nand2b`` (NAND2x1), ``nor2a``, ``nor2b`` (NOR2x1), ``xor2``  7
+                  (XOR2x1), ``and2`` (AND2x2), ``or2`` (OR2x2)
+Larger gates      ``nand3`` (NAND3x1), ``nor3`` (NOR3x1), ``and4`` (AND4x1), ``aoi22``       7
+                  (AOI22x1), ``oai22`` (OAI22x1), ``ao21`` (AO21x1), ``oa21`` (OA21x2)
+Island                                                                                       22
+================  =========================================================================  =====
+
+Every input of an island is on the island's net ``spare_<island>_lo``, which its ``tielo`` drives. This
+includes the CLK, D, SI and SE pins of the flops. Every output is open, and the ``tiehi`` drives nothing
+until a change needs a constant 1. The gates and ties carry dont_touch. The flops do not, because the clock
+tree builder stops at a dont_touch flop. Repair never uses or resizes a spare, and no spare is on a scan
+chain or in a clock tree. The scan stitch, the chain reorder, the scan shift builder and the floorplan
+checks pass over ``spare_`` instances by name and count them as spares.
+
+The islands are made by ``flow/spares.tcl`` after the first global placement and the scan stitch. They are
+legalised with the first detailed placement and then fixed. Spares take about 0.3% of each level's cell
+area out of the fill. The slice's starting utilisation counts the synthesised netlist and stays at 62%
+(section 8.1), and the outline, pins, floorplan, power grid, clocks and constraints are those of release
+1.1.
+
+Islands are named by where they stand. The ``g<NN>`` islands lie on a grid over the logic, ``c<N>`` at the
+slice's control registers (``u_ctrl``) and ``h<N>`` at the top's host registers (``u_host_if``). Each grid
+box that holds at least 50 logic cells (60 at the top) gets one island, at the logic cell nearest to the
+box's centroid. In the slice, islands are then added until every logic cell lies within 28 um of one. Each
+added island stands half that distance from the farthest cell toward the centre of the logic, which keeps
+it out of the rows of the port registers next to the pins. The top's grid covers the channel, the margins
+and the gaps between the slices, where its own logic stands. The islands of release 1.3 are given below,
+with the largest distance from a logic cell to an island on the placed layout.
+
+=====  ===========================  ==================================  ===================  ========  ========
+Level  Grid                         Islands                             Cells                Share of  Largest
+                                                                                             logic     distance
+=====  ===========================  ==================================  ===================  ========  ========
+Slice  5 x 4, and added for 28 um   27: 25 grid, 2 at the control       594                  1.2%      26.1 um
+                                    registers
+Top    9 x 3, boxes of 89 x 133 um  23: 19 grid, 4 at the host          506, and 8 revision  1.5%      84 um
+                                    registers                           spares
+=====  ===========================  ==================================  ===================  ========  ========
+
+The top's logic stands in bands up to 800 um long, in the 28 um centre channel, the 10 um gaps and the
+margins. Keeping every top cell within 30 um of an island, as in the slice, would take about 100 islands,
+5% of the top's logic, against about 20 (1%) in the plan. Release 1.3 keeps the plan's count, so the reach
+at the top is that of its grid boxes. This is a known limit, and a change at the top can need up to 84 um
+of wire between an island and the logic that it changes.
+
+The change of release 1.2, one scan register and 15 gates or about 34 two-input gate equivalents, fits the
+four host islands (Integration notes, section 9.3).
+
+``flow/check_spares.py`` holds each placed level to the rules below. It runs inside ``make check-floorplan``
+and ``make check-top-floorplan``. ``make test-spares`` requires it to refuse two copies of the placed DEF,
+one with a grid island removed and one with an input of an island taken off its tie, before it passes the
+layout itself.
+
+=============================================================  ===================  ====================
+Rule                                                           Slice                Top
+=============================================================  ===================  ====================
+Grid islands                                                   20 to 32             15 to 26
+Islands at the registers                                       2 (``c1``, ``c2``)   4 (``h1`` to ``h4``)
+Cells of every island, by role and master                      as listed above      as listed above
+Every input on the island's tie net, every output open         required             required
+Spares fixed, on no scan chain and on no clock net             required             required
+Spares as a share of the level's logic                         0.6% to 1.6%         0.6% to 1.6%
+Largest distance from a logic cell to an island                30 um                120 um
+Revision ties with the opposite tie beside them (section 8.7)  none                 8, within 3 um
+=============================================================  ===================  ====================
+
+A later change of the logic is made with the ECO procedures of the repository (Functional ECO procedures of
+a routed layout, section 2). The Integration notes, section 9, give how such a change uses the islands.
+
+8.7 Revision byte
+-----------------
+
+ID reads the code 0x54464D in bits 31:8 and the revision byte in bits 7:0 (Interface, section 5.2). The
+revision byte comes from the wrapper ``revision``, whose parameter ``VALUE`` gives its output ``rev[7:0]``.
+It is instanced as ``u_revision`` in the fabric side of ``host_if``, with the value 0x02. The wrapper is
+behavioural, so the testbench needs no cell model for it. It is an RTL change after the freeze, made so
+that a metal-only change can set the revision (Design review, finding R22).
+
+Synthesis holds the wrapper whole with the ports of its text and gives each constant output a tie cell of
+its own (``TOP_WHOLE`` in ``flow/top/top.mk``). Each bit thus has its own TIEHIx1 or TIELOx1, named
+``u_host_if/u_fabric.u_revision/_NN_`` after synthesis. The layout places the opposite tie beside each,
+0.16 to 0.8 um away, as ``spare_rev<b>_tiehi`` or ``spare_rev<b>_tielo``. The pairs stand next to the host
+registers. The ties, their spares and their nets carry dont_touch and are fixed. The pairs of revision 0x02
+are given below.
+
+==========  =====  =======  ========================
+Bit         Value  Tie      Spare beside it
+==========  =====  =======  ========================
+0           0      TIELOx1  ``spare_rev0_tiehi``
+1           1      TIEHIx1  ``spare_rev1_tielo``
+2 to 7      0      TIELOx1  ``spare_rev2_tiehi`` to
+                            ``spare_rev7_tiehi``
+==========  =====  =======  ========================
+
+A metal-only change of the revision moves the net of each changed bit from its tie to the spare beside it,
+on M1 and M2, and leaves the tie in place with its output open. The revision spares belong to no island, and
+no other change takes them.
 
 9 Power grid and IR drop
 ========================
@@ -856,14 +982,16 @@ chains by location after the first global placement. The chains follow the rules
   the end of a chain it would drive ``scan_out`` with no stage to settle.
 - Shift runs at 100 MHz with ``scan_en`` = 1, which also opens every clock gate.
 - ``scan_en`` gets its own buffer tree.
+- A chain holds no spare flop (section 8.6).
 
 The RTL ties the ``scan_out`` of each level's own chains to 0 and the flow connects the chains. The number
 of chains of a domain is its flop count divided by 1,000, rounded up, and is set from the first synthesis.
-A slice has ``SCAN_CHAINS`` chains (12). Its 8,692 flops would need only 9, and the flow spreads them over
-all 12, at 724 or 725 flops a chain. Every slice chain is brought out to its own top-level scan input and output, because the length
-limit leaves no room to join it to another chain. The top's own 7,693 flops give 7 chains of ``core_clk``
-(6,361 flops), 1 of ``fabric_clk`` (302) and 2 of ``pass_clk`` (1,030), so ``SCAN_CHAINS_TOP`` is
-8 x 12 + 10 = 106. The macros are not on the scan chains, and the design has no memory BIST.
+The flop counts below are those of release 1.1 (section 2). A slice has ``SCAN_CHAINS`` chains (12). Its
+8,692 flops would need only 9, and the flow spreads them over all 12, at 724 or 725 flops a chain. Every
+slice chain is brought out to its own top-level scan input and output, because the length limit leaves no
+room to join it to another chain. The top's own 7,693 flops give 7 chains of ``core_clk`` (6,361 flops), 1
+of ``fabric_clk`` (302) and 2 of ``pass_clk`` (1,030), so ``SCAN_CHAINS_TOP`` is 8 x 12 + 10 = 106. The
+macros are not on the scan chains, and the design has no memory BIST.
 
 The top's scan ports are shared out as listed below. Port k carries one chain from ``scan_in[k]`` to
 ``scan_out[k]``.
@@ -888,10 +1016,12 @@ model. Its generator writes the test cases and their expected images, and the te
 through its ports only. It checks every image pixel against the expected image, checks the stream, AHB-Lite
 and pass-through rules of the Interface document, and prints the FIGURE lines below. Every STATUS read that
 completes with OKAY must return 0 in bits 31 to 5, and bit 4 as the bench's own record of resets and W1C
-writes gives it (bits 31 to 4 read 0 in release 1.1). A crossbar assertion fails any run in which one receiver
-gets words from two senders in the same cycle. Each run loads only the
-tables it uses, because a full table load takes 24,576 host writes, about 115,000 core cycles. All runs
-together must finish in 40 seconds in Verilator.
+writes gives it. Every ID read must return 0x54464D02. The testbench is locked, and the sign-off
+configurations of both levels run it on the RTL and on the gate-level netlist, where the revision byte
+comes from the tie cells of section 8.7. A crossbar assertion fails any run in which one receiver gets
+words from two senders in the same cycle. Each run loads only the tables it uses, because a full table load
+takes 24,576 host writes, about 115,000 core cycles. All runs together must finish in 40 seconds in
+Verilator.
 
 The testbench runs are listed below.
 
