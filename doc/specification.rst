@@ -710,8 +710,9 @@ chain or in a clock tree. The scan stitch, the chain reorder, the scan shift bui
 checks pass over ``spare_`` instances by name and count them as spares.
 
 The islands are made by ``flow/spares.tcl`` after the first global placement and the scan stitch. They are
-legalised with the first detailed placement and then fixed. Spares take about 0.3% of each level's cell
-area out of the fill. The slice's starting utilisation counts the synthesised netlist and stays at 62%
+legalised with the first detailed placement and then fixed. Their area is taken out of the fill: 72.4 um2
+in a slice, 0.9% of its standard-cell area and 0.24% of its core, and 62.1 um2 at the top, 1.0% of its own
+cell area. The slice's starting utilisation counts the synthesised netlist and stays at 62%
 (section 8.1), and the outline, pins, floorplan, power grid, clocks and constraints are those of release
 1.1.
 

@@ -40,9 +40,11 @@ File             Procedures
 ``timing.tcl``   ``corner_slacks``, ``changed_pins``, ``report_changed_paths``
 ===============  ===========================================================================================
 
-The change of release 1.2 (STATUS[4] reset seen and ID 0x54464D02) was made with these procedures on the
-routed top of release 1.1. Its own scripts, patches and make stages stay at commit 1634582, from which
-release 1.2 is rebuilt, and the record STATUS reset seen ECO on the routed top describes the result.
+The procedures were taken out of the scripts of the release 1.2 change (STATUS[4] reset seen and ID
+0x54464D02), which was made on the routed top of release 1.1. Replayed with the library on that database,
+the change gave a patched DEF identical to release 1.2's. Its own scripts, patches and make stages stay at
+commit 1634582, from which release 1.2 is rebuilt, and the record STATUS reset seen ECO on the routed top
+describes the result.
 The procedures write no file apart from the record and the files named in their arguments.
 
 2 Metal-only change
