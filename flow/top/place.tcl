@@ -163,31 +163,6 @@ foreach {west east} $pass_pairs {
   incr pass_y $pass_step
 }
 
-# The A-scan and image streams enter the margins on M4, centred on the
-# channel where their units sit. The host pins come down the middle gap from
-# the north edge, and the clock and reset pins up it from the south edge.
-# The scan inputs leave the south edge below the west margin and the scan
-# outputs below the east margin: all 214 in the middle gap, one track apart,
-# left the router 70 shorts and spacing faults.
-set channel_middle  [expr {([$slice_box(4) yMax] + [$slice_box(0) yMin]) / 2}]
-set stream_low      [um [expr {$channel_middle - round(80.0 * $dbu)}]]
-set stream_high     [um [expr {$channel_middle + round(80.0 * $dbu)}]]
-set middle_gap_low  [um [$slice_box(1) xMax]]
-set middle_gap_high [um [$slice_box(2) xMin]]
-set west_margin     [um [$slice_box(0) xMin]]
-set east_margin     [um [$slice_box(3) xMax]]
-
-set west_stream  [get_ports {ascan_tdata[*] ascan_tvalid ascan_tlast ascan_tready}]
-set east_stream  [get_ports {image_tdata[*] image_tvalid image_tlast image_tready}]
-set north_host   [get_ports {ahb_* fabric_clk fabric_rst_n}]
-set south_common [get_ports {core_clk core_rst_n pass_rst_n scan_en}]
-
-set_io_pin_constraint -pin_names $west_stream  -region left:$stream_low-$stream_high
-set_io_pin_constraint -pin_names pass_clk      -region left:$stream_low-$stream_high
-set_io_pin_constraint -pin_names $east_stream  -region right:$stream_low-$stream_high
-set_io_pin_constraint -pin_names $north_host   -region top:$middle_gap_low-$middle_gap_high
-set_io_pin_constraint -pin_names $south_common -region bottom:$middle_gap_low-$middle_gap_high
-
 # The scan pins are spread evenly under the margins on M5, about 0.55 um
 # apart. Packed two tracks apart by the pin placer, two of them met on M4.
 set m5_pitch  [expr {round(0.048 * $dbu)}]
@@ -217,16 +192,37 @@ for {set index 0} {$index < $scan_ports} {incr index} {
 spread_pins $scan_in_names $pin_inset [expr {[$slice_box(0) xMin] - $pin_inset}]
 spread_pins $scan_out_names [expr {[$slice_box(3) xMax] + $pin_inset}] [expr {$die_width - $pin_inset}]
 
-set excludes {}
-foreach edge {bottom top left right} {
-  if {[dict exists $blocked $edge]} {
-    foreach interval [dict get $blocked $edge] {
-      lappend excludes -exclude $edge:[um [lindex $interval 0]]-[um [lindex $interval 1]]
-    }
+# The other pins stand where release 1.1 placed them, read from its pin
+# table (flow/top/pins.csv, written by flow/pin_table.py from that release's
+# final DEF), so the top's abstract keeps its pins across releases. The
+# A-scan and image streams enter the margins on M4, centred on the channel,
+# the host pins come down the middle gap from the north edge, and the clock
+# and reset pins up it from the south edge. Left to the pin placer within
+# those regions, 423 of them moved by up to 38 um once the netlist changed.
+set pin_table [open flow/top/pins.csv]
+set from_table 0
+foreach line [split [read $pin_table] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} continue
+  lassign [split $line ,] name direction edge layer x y
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "place: $name of the pin table is not a port"
+  }
+  if {[$bterm getFirstPinPlacementStatus] ne "NONE"} continue
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+  incr from_table
+}
+close $pin_table
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
   }
 }
-puts "place: [expr {[llength $excludes] / 2}] edge intervals kept clear of pins"
-place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks {*}$excludes
+if {[llength $unplaced]} {
+  error "place: [llength $unplaced] pins missing from the pin table, such as [lindex $unplaced 0]"
+}
+puts "place: $from_table pins from the pin table"
 
 # Rows keep this far from the slices (floorplan halo)
 set halo_x   [expr {round(1.08 * $dbu)}]
@@ -516,12 +512,14 @@ foreach inst $pass_registers {
 # Spare cells
 # ----------------------------------------------------------------------------
 # Four islands at the host registers and a 9 x 3 grid over the channel, the
-# margins and the gaps, where the top's own logic stands. Each revision tie
+# margins and the gaps, where the top's own logic stands. A box takes an
+# island once it holds 200 cells, so the sparse gap boxes don't push the
+# spares over the plan's share of about 1%. Each revision tie
 # gets its opposite beside it. They come after the stitch, so no chain takes
 # a spare flop.
 source flow/spares.tcl
 spares::place_at_registers h 4 u_host_if/* 20.0
-spares::place_grid 9 3 60 0 {}
+spares::place_grid 9 3 200 0 {}
 spares::tie_pairs *u_revision/* [spares::revision_bits $results/synth.v]
 spares::hold
 

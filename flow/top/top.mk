@@ -55,7 +55,7 @@ pdn-top: floorplan-top
 
 place-top: pdn-top
 	$(STAGE) $(TOP_DIR)/place.stamp \
-	  --in $(TOP_DIR)/pdn.$(PNR_DB) $(TOP_DIR)/synth.v $(SLICE_LEF) $(SLICE_LIB_SS) $(TOP_SDC) flow/top/place.tcl flow/scan_stitch.tcl flow/top/scan_gate.tcl flow/spares.tcl $(TECH_FILES) \
+	  --in $(TOP_DIR)/pdn.$(PNR_DB) $(TOP_DIR)/synth.v $(SLICE_LEF) $(SLICE_LIB_SS) $(TOP_SDC) flow/top/place.tcl flow/top/pins.csv flow/scan_stitch.tcl flow/top/scan_gate.tcl flow/spares.tcl $(TECH_FILES) \
 	  --out $(TOP_DIR)/placed.def $(TOP_DIR)/placed.$(PNR_DB) $(TOP_DIR)/place.rpt $(TOP_DIR)/spares.rpt \
 	  -- $(call pnr_run,flow/top/place.tcl,$(TOP_DIR),$(TOP_DIR)/place.log,$(SLICE_VIEWS))
 	$(STAGE) $(TOP_DIR)/place_picture.stamp \
