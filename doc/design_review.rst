@@ -177,14 +177,16 @@ R19  Spare scan flops are stitched into the  serious   Every input of a spare fl
                                                                                          every chain (``make
                                                                                          scan-slice
                                                                                          scan-top``)
-R20  Spare islands at the host registers     minor     Four islands at the top's host    spare tables of the
+R20  Spare islands at the host registers     serious   Four islands at the top's host    spare tables of the
      too small for a change the size of                registers, each of 22 cells and   hand-off, and the
      release 1.2's (one scan register and              about 24 gate equivalents, which  mapping of the
      15 gates, about 34 gate equivalents)              together take the change          release 1.2 change
      leave such a change to new cells and                                                onto the host
-     new base layers                                                                     islands in the
-                                                                                         release record
-R21  The ECO's patches no longer apply to    serious   Patches, make stages (``rs-*``,   CI and ``make
+     new base layers                                                                     islands (Release
+                                                                                         1.3: spare cells
+                                                                                         and re-closure,
+                                                                                         section 6)
+R21  The ECO's patches no longer apply to    minor     Patches, make stages (``rs-*``,   CI and ``make
      RTL that holds the change, so the ECO             ``signoff-eco``,                  signoff`` from a
      step of CI fails, and its sign-off                ``handoff-eco``, ``ci-eco``),     clean checkout
      configuration and pending row stand               configuration, design

@@ -464,8 +464,9 @@ Gates                       15                  18          72
 Two-input gate equivalents  about 34            about 24    about 96
 ==========================  ==================  ==========  =================
 
-The change takes more than one island and fits the four host islands. The release record of release 1.3
-maps it onto them cell by cell.
+The change takes more than one island and fits the host islands: on the release layout it takes 26 spares
+from three of them and no grid island. The release record of release 1.3 (Release 1.3: spare cells and
+re-closure, section 6) maps it onto them cell by cell.
 
 9.4 Revision byte
 -----------------
@@ -527,7 +528,7 @@ No.  Limit                                                    Effect
                                                               a large share of a weak image
 12   The timing views cover ``func`` only                     shift timing is taken from the netlists, the
                                                               SPEF and the ``shift`` SDC
-13   The top's spare islands reach only as far as its grid    a top cell can stand up to 84 um from the
+13   The top's spare islands reach only as far as its grid    a top cell can stand up to 86 um from the
      boxes                                                    nearest island, against 26.1 um in the slice,
                                                               so a change at the top can need long wires or
                                                               cells from more than one island. Reaching

@@ -718,7 +718,7 @@ cell area. The slice's starting utilisation counts the synthesised netlist and s
 
 Islands are named by where they stand. The ``g<NN>`` islands lie on a grid over the logic, ``c<N>`` at the
 slice's control registers (``u_ctrl``) and ``h<N>`` at the top's host registers (``u_host_if``). Each grid
-box that holds at least 50 logic cells (60 at the top) gets one island, at the logic cell nearest to the
+box that holds at least 50 logic cells (200 at the top) gets one island, at the logic cell nearest to the
 box's centroid. In the slice, islands are then added until every logic cell lies within 28 um of one. Each
 added island stands half that distance from the farthest cell toward the centre of the logic, which keeps
 it out of the rows of the port registers next to the pins. The top's grid covers the channel, the margins
@@ -731,18 +731,18 @@ Level  Grid                         Islands                             Cells   
 =====  ===========================  ==================================  ===================  ========  ========
 Slice  5 x 4, and added for 28 um   27: 25 grid, 2 at the control       594                  1.2%      26.1 um
                                     registers
-Top    9 x 3, boxes of 89 x 133 um  23: 19 grid, 4 at the host          506, and 8 revision  1.5%      84 um
+Top    9 x 3, boxes of 89 x 133 um  23: 19 grid, 4 at the host          506, and 8 revision  1.5%      86.2 um
                                     registers                           spares
 =====  ===========================  ==================================  ===================  ========  ========
 
 The top's logic stands in bands up to 800 um long, in the 28 um centre channel, the 10 um gaps and the
 margins. Keeping every top cell within 30 um of an island, as in the slice, would take about 100 islands,
 5% of the top's logic, against about 20 (1%) in the plan. Release 1.3 keeps the plan's count, so the reach
-at the top is that of its grid boxes. This is a known limit, and a change at the top can need up to 84 um
+at the top is that of its grid boxes. This is a known limit, and a change at the top can need up to 86 um
 of wire between an island and the logic that it changes.
 
 The change of release 1.2, one scan register and 15 gates or about 34 two-input gate equivalents, fits the
-four host islands (Integration notes, section 9.3).
+host islands, taking 26 spares from three of the four (Integration notes, section 9.3).
 
 ``flow/check_spares.py`` holds each placed level to the rules below. It runs inside ``make check-floorplan``
 and ``make check-top-floorplan``. ``make test-spares`` requires it to refuse two copies of the placed DEF,
