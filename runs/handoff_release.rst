@@ -121,3 +121,57 @@ notes           size report (16 more instances) and hand-off notes (they name th
     1365ebb984fb3d8848981109a25a6e958540daf3e801ad75848e72fc7fa7a40c  ./tfm_top/tfm_top.shift.sdc
     ff463c1ea05508eaa37736fb8a92681923964d859db62a11cc2b6c248e94abde  ./tfm_top/tfm_top.spef
     d9ecec4222ccd0fea3606bf59f1ff24cf7f5b67793faf43e4e96c85f0e2e4971  ./tfm_top/tfm_top.v
+
+4 Release 1.3
+=============
+
+The list below is the ``SHA256SUMS`` file that ``make handoff`` wrote into ``build/handoff`` on the release
+build of release 1.3, in the checkout at commit e2d589f (Sign-off report excerpts, sections 13 and 14),
+copied here unchanged in the literal block. Both levels were laid out again, so every layout view changed
+against release 1.2, as the table below gives.
+
+==============  ============================================================================================
+Views           Against release 1.2
+==============  ============================================================================================
+slice           GDS, DEF, netlist, SPEF, LEF, Liberty at SS, TT and FF, and the SDC of each mode changed.
+                The LEF's 279 pins have the same shapes and places; its obstructions follow the new routing
+top, pins       Every signal pin has release 1.1's place and layer (``pins.rst`` has the same checksum).
+                In ``pins.csv`` two south M7 pins read 0.035 um against 0.034, and in the LEF 42 M7 pins
+                are 70 nm long against 69 nm, with their die-edge ends in the same place
+top, changed    GDS, DEF, netlist, SPEF, LEF obstructions, Liberty at SS, TT and FF, and the SDC of each
+                mode
+kept            bank map
+new             ``tfm_slice.spares.csv``, ``tfm_top.spares.csv`` and ``tfm_top.revision.csv``
+notes           size report (spares counted apart) and hand-off notes (they name the commit)
+==============  ============================================================================================
+
+::
+
+    ece9d97bbf61f544800dec5815cd8b0ca8b651919edd53f34a783ac27c4f918c  ./README.rst
+    1066dff39fdf018a046c448a562c9845b732f70e8dc5ef7de7e34ff32950a144  ./bank_map.csv
+    9c1ed989bcde2b1b908a7181a9673db25b0f93173f4227a2fdfeca96520f5f5d  ./size.rpt
+    1c254a30f9e00bfefe5519782cb0745d8a4588a6a67e6e9be5942c81a8dca357  ./tfm_slice/tfm_slice.FF.lib
+    77f2beda0089115915217ad2edd1c075945553991d8975c13d47fde3bef3d96f  ./tfm_slice/tfm_slice.SS.lib
+    655fa3d2dcf5b9e192db8d8be0a02e9900e56d2112fc84facd3973bfe448b47f  ./tfm_slice/tfm_slice.TT.lib
+    e435c7d991e72497b401a1cd8144a7c279de1b41a47ea7229ff5f2597dd8c393  ./tfm_slice/tfm_slice.def
+    6b84a60b5f3f7d5e5a8cd9babac2b3bc34f3ae894ca922cec75ace1fe1885e11  ./tfm_slice/tfm_slice.func.sdc
+    fdd655be5064d4edefd4704ddf6333cfc84bebb9d2c4a577c115bb7614d813f8  ./tfm_slice/tfm_slice.gds
+    3db492790aacdbd99953d36d9ff8b680f6d58381779cbfc270139ed71b3fbfbe  ./tfm_slice/tfm_slice.lef
+    b30b5c70ec342086599149b988c31a3ea475776a6462b88c0e8a8e32a2085113  ./tfm_slice/tfm_slice.shift.sdc
+    0428ee0734c4dd3a8a7d1ee3c8d030b9c9e18ca4e73488c58241144f2f01bbf0  ./tfm_slice/tfm_slice.spares.csv
+    adcceb526ad7f173caba39e475743d0ee6349b001250160422d564a8790851ed  ./tfm_slice/tfm_slice.spef
+    ddeef3e19acdf8605a56be4ccd2525d8eec772bc7737a87b8d4b301f9246cd69  ./tfm_slice/tfm_slice.v
+    ae463cf7e460115a5efbf67da0bfb15e3cb5c652a0478d4c704d2ba74c1c6981  ./tfm_top/pins.csv
+    d0ef1461dcb11f0692c56994199080ed3b50adfff487677ba807f4be03c4de6c  ./tfm_top/pins.rst
+    659313a4d1f246978bfc1b3796b265fb7f41566b8115db63b5817f21a8c938c6  ./tfm_top/tfm_top.FF.lib
+    5e1b32f80f4b18cf09aadeec5d21a6123723e0fe6852c81abddb5adf956746b1  ./tfm_top/tfm_top.SS.lib
+    728bf0befbc00ca4bfc7efe06df33628bd061c3f38ce6fac6d8bc53d0e4dbbd5  ./tfm_top/tfm_top.TT.lib
+    3921e5dc4af1adfcf0987482d5f0624f93df768c23d645433d47cefe86ac380f  ./tfm_top/tfm_top.def
+    c0a49883db20711153b8181d1707ebd5e5396863b93ce0237e9f0004f1056f1c  ./tfm_top/tfm_top.func.sdc
+    fd5d993b7cbb5064b9fede07a484d4313b6f42d806ae1beba271bc09f4d59e01  ./tfm_top/tfm_top.gds
+    af82d70777b459c60b99b7fbaa6f3ab4b51b8995d495ff5dd790db01e325ea5c  ./tfm_top/tfm_top.lef
+    0293114c24922b7daeb2f8a9e021afb74bf60330d0cc7f14219a5358b02b5689  ./tfm_top/tfm_top.revision.csv
+    cbd633ba01a4fea61209cc1637cfc942b4d7015fd41cf8e58b6d2db5b16895cb  ./tfm_top/tfm_top.shift.sdc
+    49a279fe4008fb22b92debe61d0df76b3cefe6a7494b367340646b472d2b389d  ./tfm_top/tfm_top.spares.csv
+    f7bb9a3e47aa635ac3b4ea530624d084ddb144fefb902c25dc498fd086e94773  ./tfm_top/tfm_top.spef
+    45ebbf66efcacb99bc2fbff51590ee9c8d9c39c927b70ca67fbac06528b99f45  ./tfm_top/tfm_top.v

@@ -61,11 +61,25 @@ top H9                     top    ECO           +19.3    0        +7.6     none 
 slice F3                   slice  ECO           +11.3    0        +6.5     none       0      125,155     hold_recovery
 top F3                     top    ECO           +19.3    0        +7.6     none       0      337,679     hold_recovery
 top S1                     top    function ECO  +19.3    0        +7.6     none       0      337,698     status_eco
+slice K1 (trial)           slice  ECO           +11.5    0        +7.4     none       0      n/r         spares
+slice K2 (trial)           slice  global route  -24.0    n/r      -0.1     none       n/r    n/r         spares
+slice K3 (trial)           slice  ECO           +9.4     0        +7.3     none       0      n/r         spares
+slice K4                   slice  ECO           +11.3    0        +8.4     none       0      126,903     spares
+top K1 (trial)             top    ECO           +31.0    0        +11.0    none       0      n/r         spares
+top K4 (trial)             top    ECO           +27.4    0        +9.4     none       0      334,794     spares
+top K5 (trial)             top    ECO           +31.2    0        +11.2    none       0      n/r         spares
+top K6                     top    ECO           +25.4    0        +9.6     none       0      334,367     spares
 =========================  =====  ============  =======  =======  =======  =========  =====  ==========  =========
 
 The instance count of ``top H8`` was not read before its database was rebuilt as ``top H9``.
 ``top S1`` is ``top F3`` with the functional ECO of release 1.2 (STATUS reset seen), made on its routed
-database; its figures are the ECO stage's own, on its extraction.
+database; its figures are the ECO stage's own, on its extraction. The ``K`` runs are the layouts of release 1.3 with spare
+cells, laid out again from synthesis: ``K1`` left the spare flops' clock pins open, ``K2`` stopped at the
+route stage's gate, ``K3`` kept added islands 4 um inside the logic, and ``slice K4`` is the release. ``top K4`` let the
+pin placer move 423 top pins, ``top K5`` put them back where release 1.1 had them and gave the top 23 grid
+islands (1.76% of its logic), and ``top K6`` is the release. The development sign-off of section 13 read the working tree
+as committed in d6053ac and 1c4c40d, with the layouts ``slice K4`` and ``top K4``; the build at 3dad8ab was
+not released, since its hand-off showed the top's pins moved.
 
 The whole sign-off runs are listed below. Their lines are in ``signoff_excerpts.rst`` and the figures of
 the latest recorded one in ``signoff.csv``. The run of
@@ -88,4 +102,8 @@ make signoff, empty build   e33ffd1  F3         slice PASS, top OPEN (ir, tool:)
 make signoff, empty build   1634582  F3 again   slice PASS, top OPEN (ir, tool:)     11
 make signoff-eco --record   1634582  top S1     top_eco OPEN (ir, tool:)             11
 --release, tfm_top_eco      3b2e459  top S1     top_eco FAIL (ir, tool:)             12
+make signoff, development   d6053ac  K4         slice PASS, top FAIL (record)        13
+make signoff, empty build   3dad8ab  K4         slice PASS, top OPEN (ir, tool:)     13
+make signoff, empty build   5c48486  K4, K6     slice PASS, top OPEN (ir, tool:)     13
+--release, both levels      e2d589f  K4, K6     slice PASS, top FAIL (ir, tool:)     14
 ==========================  =======  =========  ===================================  ====================
