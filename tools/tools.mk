@@ -22,6 +22,9 @@ synth_run = env DESIGN=$(1) RTL_LIST=$(2) SDC_FILE=$(3) RESULTS_DIR=$(4) BLOCK_L
 pnr_run = env RESULTS_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=tools/pnr_hooks.tcl $(4) \
             $(PNR) -threads $(THREADS) -no_splash -exit -log $(3) $(1)
 
+# Router commands of a metal-only change, for its scratch session
+ECO_HOOKS := tools/eco_hooks.tcl
+
 # Database suffix of the place-and-route tool's own format
 PNR_DB := odb
 
