@@ -184,6 +184,11 @@ include flow/measure.mk
 # holds each slice as a black box.
 include tools/equiv.mk
 
+# ----------------------------------------------------------------------------
+# Release 1.4 metal-only change of the top
+# ----------------------------------------------------------------------------
+include eco/fabric_reset_seen.mk
+
 # The final netlists of both levels, without taps and fillers, are written
 # by their final stages.
 netlist-slice: gds-slice

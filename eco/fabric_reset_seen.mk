@@ -1,0 +1,128 @@
+# ============================================================================
+# fabric_reset_seen.mk  Release 1.4 metal-only change of the top
+# ============================================================================
+# STATUS[5] fabric reset seen and ID 0x54464D03, made on the routed top of
+# release 1.3 in M1 to M4 and V1 to V3 alone. rtl/, tb/ and tests/cases/
+# stay those of release 1.3, so make signoff still builds its base layer;
+# the patches in eco/fabric_reset_seen are applied to copies under
+# $(R03_SRC). Stages are named r03-*.
+
+R03_NAME   := fabric_reset_seen
+R03_PATCH  := eco/$(R03_NAME)
+R03_DIR    := $(BUILD)/$(R03_NAME)
+R03_SRC    := $(R03_DIR)/src
+R03_RECORD := $(R03_PATCH)/change.csv
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+# patch fails on any hunk that does not apply exactly.
+r03-rtl:
+	$(STAGE) $(R03_DIR)/rtl.stamp --in rtl $(R03_PATCH)/rtl.patch --out $(R03_SRC)/rtl/top/host_fabric.sv \
+	  -- sh -c 'rm -rf $(R03_SRC)/rtl && mkdir -p $(R03_SRC) && cp -r rtl $(R03_SRC)/ && \
+	            patch -p1 -s -F 0 -N -d $(R03_SRC) < $(R03_PATCH)/rtl.patch'
+
+r03-tb:
+	$(STAGE) $(R03_DIR)/tb.stamp --in tb tests/cases $(R03_PATCH)/tb.patch --out $(R03_SRC)/tb/tfm_tb.sv \
+	  -- sh -c 'rm -rf $(R03_SRC)/tb $(R03_SRC)/tests && mkdir -p $(R03_SRC)/tests && cp -r tb $(R03_SRC)/ && \
+	            cp -r tests/cases $(R03_SRC)/tests/ && \
+	            patch -p1 -s -F 0 -N -d $(R03_SRC) < $(R03_PATCH)/tb.patch'
+
+r03-src: r03-rtl r03-tb
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched top
+# ----------------------------------------------------------------------------
+# The release settings and slice views; the netlist is the reference that
+# the changed layout is proved against.
+R03_RTL := $(patsubst %,$(R03_SRC)/%,$(TOP_RTL))
+
+r03-synth: r03-rtl platform $(TOP_BLOCKS)
+	$(call rtl_list,$(R03_DIR)/rtl.f,$(R03_RTL))
+	$(STAGE) $(R03_DIR)/synth.stamp \
+	  --in $(R03_DIR)/rtl.f $(R03_RTL) $(TOP_SDC) $(SLICE_LIB_SS) tools/synth.tcl $(TECH_FILES) \
+	  --out $(R03_DIR)/synth.v \
+	  -- env KEEP_MODULES="$(TOP_UNITS)" WHOLE_MODULES="$(TOP_WHOLE)" \
+	     $(call synth_run,tfm_top,$(R03_DIR)/rtl.f,$(TOP_SDC),$(R03_DIR),$(SLICE_LIB_SS))
+
+.PHONY: r03-rtl r03-tb r03-src r03-synth
+
+# ----------------------------------------------------------------------------
+# Layout in metal only
+# ----------------------------------------------------------------------------
+# The start is release 1.3's final top DEF after its timing ECO. The edit
+# joins the spares of the record to the base nets and prunes the wiring of
+# the pins they leave; a scratch session routes the new branches on M2 to
+# M4 with every other wire held; the splice adds their wiring to the edited
+# DEF; the final stage checks, extracts and times the whole top.
+R03_START  := $(TOP_DIR)/final.def
+R03_LEFS   := $(PLATFORM_STAMP) $(SLICE_LEF)
+R03_LIB    := eco/lib/def_wiring.py eco/lib/held_route.tcl
+
+r03-start: gds-top
+	$(STAGE) $(R03_DIR)/start.stamp \
+	  --in $(R03_START) $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/final.gds \
+	       $(R03_PATCH)/start.py $(R03_PATCH)/release_1_3.sha256 \
+	  --out $(R03_DIR)/start.rpt \
+	  -- $(PYTHON) $(R03_PATCH)/start.py --release $(R03_PATCH)/release_1_3.sha256 --def $(R03_START) \
+	       --netlist $(TOP_DIR)/final.v --spef $(TOP_DIR)/final.spef --gds $(TOP_DIR)/final.gds \
+	       --out $(R03_DIR)/start.rpt
+
+# Each round edits the start again, routes the branches in a scratch
+# session and reads the router's markers. A branch whose source pin gives no
+# clean way in (no access point, or an end-of-line marker beside a held
+# wire) takes the next nearest pin of its net in the next round.
+R03_ROUNDS := 8
+R03_CHANGE  = $(PYTHON) $(R03_PATCH)/change.py
+
+r03-route: r03-start
+	$(STAGE) $(R03_DIR)/route.stamp \
+	  --in $(R03_START) $(TOP_DIR)/synth.v $(R03_RECORD) $(R03_PATCH)/change.py $(R03_PATCH)/route.tcl \
+	       $(R03_LIB) $(ECO_HOOKS) $(R03_LEFS) $(TECH_FILES) \
+	  --out $(R03_DIR)/change.def $(R03_DIR)/change.rpt $(R03_DIR)/route.list $(R03_DIR)/rounds.rpt \
+	        $(R03_DIR)/scratch_routed.def $(R03_DIR)/patched.def $(R03_DIR)/splice.rpt \
+	  -- sh -c 'set -e; mkdir -p $(R03_DIR); rm -f $(R03_DIR)/avoid.txt $(R03_DIR)/rounds.rpt; status=1; \
+	      for round in $$(seq $(R03_ROUNDS)); do \
+	        echo "round $$round" >> $(R03_DIR)/rounds.rpt; \
+	        $(R03_CHANGE) edit --start $(R03_START) --synth $(TOP_DIR)/synth.v --record $(R03_RECORD) \
+	          --platform $(PLATFORM_DIR) --slice-lef $(SLICE_LEF) --avoid $(R03_DIR)/avoid.txt \
+	          --out-def $(R03_DIR)/change.def --scratch-def $(R03_DIR)/scratch.def \
+	          --route-list $(R03_DIR)/route.list --branches $(R03_DIR)/branches.txt --report $(R03_DIR)/change.rpt; \
+	        rm -f $(R03_DIR)/scratch_routed.def $(R03_DIR)/scratch_drc.rpt; \
+	        $(call pnr_run,$(R03_PATCH)/route.tcl,$(R03_DIR),$(R03_DIR)/route.log,ECO_HOOKS=$(ECO_HOOKS) $(SLICE_VIEWS)) || true; \
+	        status=0; $(R03_CHANGE) classify --drc $(R03_DIR)/scratch_drc.rpt --log $(R03_DIR)/route.log \
+	          --routed-def $(R03_DIR)/scratch_routed.def --branches $(R03_DIR)/branches.txt \
+	          --avoid $(R03_DIR)/avoid.txt --report $(R03_DIR)/rounds.rpt || status=$$?; \
+	        [ $$status -eq 1 ] || break; \
+	      done; \
+	      [ $$status -eq 0 ] || { echo "r03-route: branches not clean after $$round rounds" >&2; exit 1; }; \
+	      $(R03_CHANGE) splice --change-def $(R03_DIR)/change.def --routed-def $(R03_DIR)/scratch_routed.def \
+	        --route-list $(R03_DIR)/route.list --platform $(PLATFORM_DIR) --slice-lef $(SLICE_LEF) \
+	        --out-def $(R03_DIR)/patched.def --report $(R03_DIR)/splice.rpt'
+
+R03_TIMING := $(R03_PATCH)/slack.tcl $(TOP_ROUTE)
+
+r03-final: r03-route
+	$(STAGE) $(R03_DIR)/final.stamp \
+	  --in $(R03_DIR)/patched.def $(R03_DIR)/route.list $(R03_PATCH)/final.tcl $(R03_TIMING) \
+	  --out $(R03_DIR)/final.def $(R03_DIR)/final.$(PNR_DB) $(R03_DIR)/final.v $(R03_DIR)/final.spef \
+	        $(R03_DIR)/final.sdc $(R03_DIR)/final.rpt $(R03_DIR)/final_drc.rpt \
+	  -- $(call pnr_run,$(R03_PATCH)/final.tcl,$(R03_DIR),$(R03_DIR)/final.log,$(SLICE_VIEWS))
+	$(STAGE) $(R03_DIR)/before.stamp \
+	  --in $(TOP_DIR)/final.$(PNR_DB) $(R03_DIR)/route.list $(R03_PATCH)/before.tcl $(R03_TIMING) \
+	  --out $(R03_DIR)/before.rpt \
+	  -- $(call pnr_run,$(R03_PATCH)/before.tcl,$(R03_DIR),$(R03_DIR)/before.log,\
+	       START_DB=$(TOP_DIR)/final.$(PNR_DB) $(SLICE_VIEWS))
+
+r03-gds: r03-final
+	$(STAGE) $(R03_DIR)/gds.stamp \
+	  --in $(R03_DIR)/final.def $(SLICE_LEF) $(SLICE_DIR)/final.gds flow/top/merge_gds.py $(TECH_FILES) \
+	  --out $(R03_DIR)/final.gds \
+	  -- $(PYTHON) flow/top/merge_gds.py --platform $(PLATFORM_DIR) --def $(R03_DIR)/final.def \
+	       --block-lef $(SLICE_LEF) --block-gds $(SLICE_DIR)/final.gds --out $(R03_DIR)/final.gds
+	$(STAGE) $(R03_DIR)/final_picture.stamp \
+	  --in $(R03_DIR)/final.def $(SLICE_LEF) flow/top/picture.tcl $(TECH_FILES) \
+	  --out $(R03_DIR)/final.png \
+	  -- $(call top_picture,$(R03_DIR)/final.def,$(R03_DIR)/final.png)
+
+.PHONY: r03-start r03-route r03-final r03-gds
