@@ -23,22 +23,23 @@ file of the library, and then calls the procedures in the order of section 2.
 
 The library contains the files below.
 
-===============  ===========================================================================================
-File             Procedures
-===============  ===========================================================================================
-``query.tcl``    ``index_registers``, ``register``, ``register_output``, ``port_source``, ``port_copy``,
-                 ``net_driver``, ``net_loads``, ``driver_location``, ``cell_output``, ``find_inst``,
-                 ``find_net``, ``centre``, ``distance``, ``plain_name``
-``netlist.tcl``  ``start``, ``note``, ``new_net``, ``new_cell``, ``insert_after``, ``connect``,
-                 ``disconnect``, ``touch``, ``touched_nets``, ``new_cells``, ``join_chain``,
-                 ``nearest_chain_flop``, ``write_chain_report``
-``spares.tcl``   ``take_spare``, ``nearest_spare``, ``free_spares``, ``spare_islands``, ``spare_is_free``,
-                 ``spare_tie_high``, ``spare_tie_low``, ``taken_spares``
-``place.tcl``    ``place_new_cells``, ``new_cell_targets``, ``target_of``, ``nearest_fill_run``
-``route.tcl``    ``begin_routing``, ``route_touched``, ``compare_wires``, ``changed_nets``,
-                 ``wire_signatures``, ``save_wire_signatures``, ``read_wire_signatures``
-``timing.tcl``   ``corner_slacks``, ``changed_pins``, ``report_changed_paths``
-===============  ===========================================================================================
+==================  ========================================================================================
+File                Procedures
+==================  ========================================================================================
+``query.tcl``       ``index_registers``, ``register``, ``register_output``, ``port_source``, ``port_copy``,
+                    ``net_driver``, ``net_loads``, ``driver_location``, ``cell_output``, ``find_inst``,
+                    ``find_net``, ``centre``, ``distance``, ``plain_name``
+``netlist.tcl``     ``start``, ``note``, ``new_net``, ``new_cell``, ``insert_after``, ``connect``,
+                    ``disconnect``, ``touch``, ``touched_nets``, ``new_cells``, ``join_chain``,
+                    ``nearest_chain_flop``, ``write_chain_report``
+``spares.tcl``      ``take_spare``, ``nearest_spare``, ``free_spares``, ``spare_islands``, ``spare_is_free``,
+                    ``spare_tie_high``, ``spare_tie_low``, ``taken_spares``
+``place.tcl``       ``place_new_cells``, ``new_cell_targets``, ``target_of``, ``nearest_fill_run``
+``route.tcl``       ``begin_routing``, ``route_touched``, ``compare_wires``, ``changed_nets``,
+                    ``wire_signatures``, ``save_wire_signatures``, ``read_wire_signatures``
+``timing.tcl``      ``corner_slacks``, ``changed_pins``, ``report_changed_paths``
+``held_route.tcl``  ``hold_net_wiring``, ``hold_wiring``, ``route_branches`` (section 8)
+==================  ========================================================================================
 
 The procedures were taken out of the scripts of the release 1.2 change (STATUS[4] reset seen and ID
 0x54464D02), which was made on the routed top of release 1.1. Replayed with the library on that database,
@@ -209,3 +210,39 @@ Key                     Value
 ``nets_touched``        nets whose pins the change moved, new nets included
 ``nets_rerouted``       nets whose signature differs from the start
 ======================  ==================================================================================
+
+8 Routing new branches with every other wire held
+=================================================
+
+``route_touched`` (section 2) routes the touched nets again from their pins, so each of them gets a new
+wire on any layer that the flow allows, and the router may move a neighbour to make way. Both would redraw
+masks that stay fixed after a base-layer tape-out. A change in the lower metal layers alone therefore keeps
+every existing wire and routes only new branches, in the steps below.
+
+====  ========================  ================================================================================
+Step  Tool                      Result
+====  ========================  ================================================================================
+1     ``change.py edit``        the changed DEF, with the spares joined to their nets and the wiring to the pins
+                                that a spare took over pruned, and a scratch DEF for the router
+2     ``held_route.tcl``        in a scratch session, ``hold_wiring`` turns every wire into special wiring of
+                                its own net and ``route_branches`` routes the branches between a bottom and a
+                                top layer
+3     ``change.py classify``    the router's markers read; a branch whose source pin has no clean access takes
+                                the next nearest pin of its net in the next round
+4     ``change.py splice``      the branches' wiring added to the changed DEF, after a check that every shape
+                                lies on an allowed layer
+====  ========================  ================================================================================
+
+A branch joins a spare's pin to the nearest pin of the net that it joins (a sink's pin, or the driver's),
+and ends on that pin's access, not on the wire. In the scratch DEF the touched net carries only the two
+pins of its branch, and the rest of the net, with its wiring, stands beside it as the net
+``NAME__held``. The router reads regular wiring as sound but free to rip up, so a held wire must be special
+to stay where it is. A marker between a branch and its own ``__held`` part is not a fault, since both are
+one net in the changed DEF. ``eco/lib/def_wiring.py`` reads and writes the NETS section of a DEF as
+written, so that a DEF read and written again equals its input byte for byte, and the splice changes only
+the nets that it names.
+
+Pruning removes every via and wire end on a pin that a spare took over, then every dead end that reaches
+no remaining pin, and a segment that keeps only part of its length is drawn again over that part. It stops
+with an error when the rest of the wire no longer joins every remaining pin. Antenna repair is off in the
+scratch session, because it would add diode cells, so the sign-off's antenna check judges the result.

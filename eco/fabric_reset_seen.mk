@@ -109,10 +109,10 @@ r03-final: r03-route
 	        $(R03_DIR)/final.sdc $(R03_DIR)/final.rpt $(R03_DIR)/final_drc.rpt \
 	  -- $(call pnr_run,$(R03_PATCH)/final.tcl,$(R03_DIR),$(R03_DIR)/final.log,$(SLICE_VIEWS))
 	$(STAGE) $(R03_DIR)/before.stamp \
-	  --in $(TOP_DIR)/final.$(PNR_DB) $(R03_DIR)/route.list $(R03_PATCH)/before.tcl $(R03_TIMING) \
+	  --in $(R03_START) $(R03_DIR)/route.list $(R03_PATCH)/before.tcl $(R03_TIMING) \
 	  --out $(R03_DIR)/before.rpt \
 	  -- $(call pnr_run,$(R03_PATCH)/before.tcl,$(R03_DIR),$(R03_DIR)/before.log,\
-	       START_DB=$(TOP_DIR)/final.$(PNR_DB) $(SLICE_VIEWS))
+	       START_DEF=$(R03_START) $(SLICE_VIEWS))
 
 r03-gds: r03-final
 	$(STAGE) $(R03_DIR)/gds.stamp \
@@ -125,4 +125,97 @@ r03-gds: r03-final
 	  --out $(R03_DIR)/final.png \
 	  -- $(call top_picture,$(R03_DIR)/final.def,$(R03_DIR)/final.png)
 
+	$(STAGE) $(R03_DIR)/region_picture.stamp \
+	  --in $(R03_DIR)/final.def $(R03_DIR)/route.list $(SLICE_LEF) $(R03_PATCH)/picture.tcl $(TECH_FILES) \
+	  --out $(R03_DIR)/region.png \
+	  -- env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(SLICE_LEF) \
+	       DEF_FILE=$(R03_DIR)/final.def ROUTE_LIST=$(R03_DIR)/route.list IMAGE_FILE=$(R03_DIR)/region.png \
+	       $(OPENROAD) -no_init -no_splash -exit $(R03_PATCH)/picture.tcl
+
 .PHONY: r03-start r03-route r03-final r03-gds
+
+# ----------------------------------------------------------------------------
+# Project checks of the changed top
+# ----------------------------------------------------------------------------
+# The same scripts as for release 1.3's top, pointed at the changed layout.
+# The slice views are those of release 1.3, and the top's scan chains are
+# unchanged, because the new register is on no chain.
+R03_CHECKS_DIR := $(R03_DIR)/checks
+R03_VIEWS      := TOP_FINAL_DEF=$(R03_DIR)/final.def TOP_FINAL_NETLIST=$(R03_DIR)/final.v \
+                  TOP_FINAL_SPEF=$(R03_DIR)/final.spef CHECKS_DIR=$(R03_CHECKS_DIR)
+
+r03-check-flat-timing:
+	$(MAKE) check-flat-timing $(R03_VIEWS)
+
+r03-check-top-drop:
+	$(MAKE) check-top-drop $(R03_VIEWS) TOP_DROP_REPORT=$(R03_CHECKS_DIR)/top_drop.rpt
+
+r03-check-clocks:
+	$(MAKE) check-clocks $(R03_VIEWS)
+
+r03-scan-top:
+	$(MAKE) scan-top SCAN_NETLISTS= TOP_SCAN_NETLIST=$(R03_DIR)/final.v SCAN_DIR=$(R03_DIR)/scan
+
+# The four-state reset check runs on the patched RTL with the release
+# bench, whose file list names the sources from the project's root.
+r03-sim-xcheck: r03-src
+	mkdir -p $(R03_CHECKS_DIR)
+	sed -e 's#^\(-y \)\{0,1\}rtl/#\1$(R03_SRC)/rtl/#' -e 's#^tb/#$(R03_SRC)/tb/#' tb/xcheck_tb.f \
+	  > $(R03_CHECKS_DIR)/xcheck_tb.f
+	$(call sim_run,$(R03_CHECKS_DIR)/xcheck_tb.f,xcheck_tb,1) $(XCHECK_ARGS)
+
+# Every cell of release 1.3 keeps its master, place and orientation, fill
+# included. The check must refuse a copy with one spare moved by one site.
+R03_CELLS_TEST := $(R03_CHECKS_DIR)/cells_test
+R03_COMPARE     = $(PYTHON) flow/compare_cells.py --start $(R03_START)
+
+r03-check-cells:
+	$(R03_COMPARE) --final $(R03_DIR)/final.def --report $(R03_CHECKS_DIR)/cells.rpt
+
+test-cells-r03: CHECKS_TEST := $(R03_CELLS_TEST)
+test-cells-r03:
+	rm -rf $(R03_CELLS_TEST) && mkdir -p $(R03_CELLS_TEST)
+	sed 's/^\(    - spare_h3_and2 [^ ]* + FIXED ( \)408402 /\1408456 /' $(R03_DIR)/final.def > $(R03_CELLS_TEST)/moved.def
+	@$(call expect_failure,cells_moved,spare_h3_and2,\
+	  $(R03_COMPARE) --final $(R03_CELLS_TEST)/moved.def --report $(R03_CELLS_TEST)/moved.rpt)
+	$(MAKE) r03-check-cells
+
+.PHONY: r03-check-flat-timing r03-check-top-drop r03-check-clocks r03-scan-top r03-sim-xcheck \
+        r03-check-cells test-cells-r03
+
+# ----------------------------------------------------------------------------
+# Sign-off of the changed top
+# ----------------------------------------------------------------------------
+# The slice is release 1.3's and is not signed off again. As in make
+# signoff, every step runs and the target fails at the end if any failed.
+R03_OWN_CHECKS     := r03-sim-xcheck r03-scan-top r03-check-flat-timing r03-check-clocks \
+                      r03-check-top-drop test-cells-r03 test-spares-r03 test-mask-list
+R03_OWN_CHECKS_LOG := $(CI_OUT)/own_checks_r03.txt
+
+signoff-r03: r03-gds r03-src r03-synth
+	mkdir -p $(CI_OUT)
+	status=0; \
+	$(SIGNOFF) run signoff/tfm_top_r03.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(CI_OUT)/tfm_top_r03 || status=1; \
+	: > $(R03_OWN_CHECKS_LOG); \
+	for check in $(R03_OWN_CHECKS); do \
+	  if $(MAKE) $$check > $(CI_OUT)/$$check.log 2>&1; then \
+	    echo "PASS  $$check" >> $(R03_OWN_CHECKS_LOG); \
+	  else \
+	    echo "FAIL  $$check" >> $(R03_OWN_CHECKS_LOG); status=1; \
+	  fi; \
+	done; \
+	cat $(R03_OWN_CHECKS_LOG); \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Continuous integration of the change
+# ----------------------------------------------------------------------------
+# The patched bench on the patched RTL, and the change made again on the
+# routed top of the CI flow with the spare check reading the change record.
+ci-r03: ci-flow-top
+	$(MAKE) r03-src
+	$(SIGNOFF) run signoff/tfm_top_r03.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/tfm_top_r03.ci
+	$(MAKE) r03-route
+	$(MAKE) test-spares-r03 R03_SPARES_DEF=$(R03_DIR)/patched.def
+
+.PHONY: signoff-r03 ci-r03

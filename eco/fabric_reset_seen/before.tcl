@@ -6,7 +6,14 @@ source flow/technology.tcl
 source flow/top/corners.tcl
 set results $::env(RESULTS_DIR)
 
-read_top_design $::env(START_DB)
+# The start is read from its DEF, as the changed top is, so that both are
+# extracted and timed from the same kind of input.
+read_lef $tech_lef
+foreach lef [concat $cell_lefs [list $::env(SLICE_LEF)]] {
+  read_lef $lef
+}
+read_top_corners
+read_def $::env(START_DEF)
 set ::clock_tree_built 1
 read_sdc constraints/tfm_top.func.sdc
 set_propagated_clock [all_clocks]
