@@ -219,3 +219,6 @@ ci-r03: ci-flow-top
 	$(MAKE) test-spares-r03 R03_SPARES_DEF=$(R03_DIR)/patched.def
 
 .PHONY: signoff-r03 ci-r03
+
+# Hand-off of the changed top
+include eco/fabric_reset_seen_handoff.mk

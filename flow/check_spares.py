@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import csv
 import math
 import re
 import sys
@@ -28,6 +29,8 @@ REVISION_REACH = 3.0
 FLAVOUR        = "_ASAP7_75t_L"
 TIE_ROLE       = "tielo"
 TIE_PIN        = "L"
+CLOCK_PIN      = "CLK"
+CLOCK_NET      = "fabric_clk"
 
 # Role of each cell of an island and its master
 ROLES = {
@@ -71,7 +74,9 @@ COMPONENT = re.compile(r"- (\S+) (\S+)((?: \+ .*)?)")
 PLACEMENT = re.compile(rf"\+ (PLACED|FIXED|FIRM|COVER) {POINT} (N|S|E|W|FN|FS|FE|FW)\b")
 NET       = re.compile(r"- (\S+)((?: \( \S+ \S+ \))*)((?: \+ .*)?)")
 MEMBER    = re.compile(r"\( (\S+) (\S+) \)")
+PORT      = re.compile(r"- (\S+)(?:.*?\+ DIRECTION (\w+))?")
 BUCKET    = 10.0
+SCAN_PIN  = re.compile(r"SI|SE|scan_(?:in|out|en)(?:\[\d+\])?")
 
 
 def is_spare(name: str) -> bool:
@@ -85,13 +90,16 @@ class LayoutError(Exception):
 # ----------------------------------------------------------------------------
 # LEF reading
 # ----------------------------------------------------------------------------
-def read_cells(lef_dir: Path) -> dict:
+def read_cells(lef_dir: Path, extra=()) -> dict:
     """Size and signal pins of every macro: name -> {size, inputs, outputs}."""
     files = sorted(lef_dir.glob("*.lef"))
     if not files:
         raise LayoutError(f"no LEF files in {lef_dir}")
+    for lef in extra:
+        if not Path(lef).is_file():
+            raise LayoutError(f"no LEF file {lef}")
     cells = {}
-    for lef in files:
+    for lef in files + [Path(lef) for lef in extra]:
         macro = pin = None
         for line in lef.read_text().splitlines():
             words = line.split()
@@ -136,7 +144,7 @@ def section(text: str, name: str) -> list:
     return items
 
 
-def read_layout(path: Path) -> dict:
+def read_layout(path: Path, ports: bool = False) -> dict:
     text = path.read_text()
     units = re.search(r"^\s*UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     if not units:
@@ -167,7 +175,16 @@ def read_layout(path: Path) -> dict:
         name, members, options = match.groups()
         use = re.search(r"\+ USE (\w+)", options)
         nets[name] = {"members": MEMBER.findall(members), "use": use.group(1) if use else "SIGNAL"}
-    return {"components": components, "nets": nets}
+
+    # Direction of each port, which drives or loads the nets it is on
+    directions = {}
+    if ports and re.search(r"^\s*PINS \d+ ;", text, re.M):
+        for item in section(text, "PINS"):
+            match = PORT.match(item)
+            if not match:
+                raise LayoutError(f"cannot read pin '{item[:100]}'")
+            directions[match.group(1)] = match.group(2)
+    return {"components": components, "nets": nets, "ports": directions}
 
 
 def plain(name: str) -> str:
@@ -232,6 +249,87 @@ class Islands:
 
 
 # ----------------------------------------------------------------------------
+# Change record
+# ----------------------------------------------------------------------------
+Change = namedtuple("Change", "instance cell island role rtl_name tied_pins replaces")
+CHANGE_ROLES = ("register", "gate", "revision")
+
+
+def read_record(path: Path) -> dict:
+    """Rows of a change record by spare: instance -> Change."""
+    record = {}
+    with path.open(newline="") as stream:
+        reader = csv.DictReader(stream)
+        missing = [column for column in Change._fields if column not in (reader.fieldnames or [])]
+        if missing:
+            raise LayoutError(f"{path} has no column {', '.join(missing)}")
+        for row in reader:
+            line = reader.line_num
+            if None in row or None in row.values():
+                raise LayoutError(f"{path}, line {line}: too {'many' if None in row else 'few'} fields")
+            values = {column: row[column].strip() for column in Change._fields}
+            values["tied_pins"] = tuple(values["tied_pins"].split())
+            change = Change(**values)
+            if not change.instance:
+                raise LayoutError(f"{path}, line {line}: no instance")
+            if change.role not in CHANGE_ROLES:
+                raise LayoutError(f"{path}, line {line}: role '{change.role}' is none of {', '.join(CHANGE_ROLES)}")
+            if change.instance in record:
+                raise LayoutError(f"{path}, line {line}: {change.instance} is listed twice")
+            record[change.instance] = change
+    if not record:
+        raise LayoutError(f"{path} lists no spare")
+    return record
+
+
+def check_record(layout, cells, record, faults, figures):
+    components = layout["components"]
+    taken = {}
+    for name, change in record.items():
+        component = components.get(name)
+        if component is None:
+            faults.append(f"{name} of the change record is not in the layout")
+            continue
+        if component["master"] != change.cell:
+            faults.append(f"{name} is {component['master']}, the change record has {change.cell}")
+
+        island = ISLAND_CELL.match(name)
+        revision = REVISION_SPARE.match(name)
+        if change.role == "revision":
+            if not revision:
+                faults.append(f"{name} is a revision row of the change record but no revision spare")
+            elif change.island != f"rev{revision.group(1)}":
+                faults.append(f"{name} is given island {change.island}, rev{revision.group(1)} expected")
+            if not change.replaces:
+                faults.append(f"{name} is a revision row that names no tie it replaces")
+        else:
+            if not island or island.group(2) not in ROLES:
+                faults.append(f"{name} of the change record is no island cell")
+            else:
+                if change.island != island.group(1):
+                    faults.append(f"{name} is given island {change.island}, {island.group(1)} expected")
+                flop = ROLES[island.group(2)].startswith("SDF")
+                if flop != (change.role == "register"):
+                    faults.append(f"{name} is {'a' if flop else 'no'} flop, but the change record takes it as "
+                                  f"a {change.role}")
+                taken.setdefault(island.group(1), []).append(name)
+            if change.replaces:
+                faults.append(f"{name} replaces {change.replaces}, which only a revision row can")
+
+        master = cells.get(component["master"])
+        unknown = [pin for pin in change.tied_pins if master and pin not in master["inputs"]]
+        if unknown:
+            faults.append(f"{name} has no input {', '.join(unknown)} of the change record's tied pins")
+        if change.role == "register" and CLOCK_PIN in change.tied_pins:
+            faults.append(f"{name} is a register whose {CLOCK_PIN} the change record keeps tied")
+
+    islands = sorted(taken.items(), key=lambda item: natural(item[0]))
+    figures["taken_spares"] = (f"{sum(map(len, taken.values()))} ("
+                               + ", ".join(f"{island} {len(names)}" for island, names in islands) + ")"
+                               if taken else "none")
+
+
+# ----------------------------------------------------------------------------
 # Classes of component
 # ----------------------------------------------------------------------------
 def sort_components(layout: dict, cells: dict, faults: list) -> dict:
@@ -292,19 +390,56 @@ def check_islands(layout, cells, groups, plan, faults, figures):
                 faults.append(f"{name} is {component['status']}, not FIXED")
 
 
-def check_nets(layout, cells, groups, faults):
+def spare_pins(layout) -> dict:
+    """Nets of every pin of a spare, by (instance, pin)."""
+    if "spare_pins" not in layout:
+        pins = {}
+        for net, entry in layout["nets"].items():
+            for instance, pin in entry["members"]:
+                if is_spare(instance):
+                    pins.setdefault((instance, pin), []).append(net)
+        layout["spare_pins"] = pins
+    return layout["spare_pins"]
+
+
+def ends(layout, cells, net):
+    """Driving and loading pins of a net, by LEF and port direction."""
+    drivers, loads = [], []
+    for instance, pin in layout["nets"][net]["members"]:
+        if instance == "PIN":
+            direction = layout["ports"].get(pin)
+            drive, load = direction in ("INPUT", "INOUT"), direction in ("OUTPUT", "INOUT")
+        else:
+            component = layout["components"].get(instance)
+            master = cells.get(component["master"]) if component else None
+            drive = bool(master) and pin in master["outputs"]
+            load = bool(master) and pin in master["inputs"]
+        if drive:
+            drivers.append((instance, pin))
+        if load:
+            loads.append((instance, pin))
+    return drivers, loads
+
+
+def is_scan_net(layout, net) -> bool:
+    entry = layout["nets"][net]
+    if entry["use"] == "SCAN":
+        return True
+    return any(SCAN_PIN.fullmatch(pin) and (instance == "PIN" or not is_spare(instance))
+               for instance, pin in entry["members"])
+
+
+def check_nets(layout, cells, groups, faults, record=None):
     components = layout["components"]
-    pin_nets = {}
-    for net, entry in layout["nets"].items():
-        for instance, pin in entry["members"]:
-            if is_spare(instance):
-                pin_nets.setdefault((instance, pin), []).append(net)
+    pin_nets = spare_pins(layout)
 
     # Tie net of each spare pin, None where the pin must be open
     expected = {}
+    tie_nets = {}
     for island, members in groups["islands"].items():
         tie_net = f"spare_{island}_lo"
         for role, name in members.items():
+            tie_nets[name] = tie_net
             master = cells.get(components[name]["master"])
             if not master:
                 continue
@@ -322,24 +457,141 @@ def check_nets(layout, cells, groups, faults):
             if not is_spare(instance):
                 faults.append(f"{tie_net} reaches {instance}/{pin}, which is no spare")
 
+    # Every way in which a spare differs from an untouched one
+    changes = []
     for (instance, pin), want in sorted(expected.items()):
         nets = pin_nets.get((instance, pin), [])
         if want is None:
             for net in nets:
-                faults.append(f"output {instance}/{pin} is on {net}, it must be open")
+                changes.append((instance, f"output {instance}/{pin} is on {net}, it must be open"))
         elif not nets:
             kind = "tie output" if pin == TIE_PIN and instance.endswith(f"_{TIE_ROLE}") else "input"
-            faults.append(f"{kind} {instance}/{pin} is open, not on {want}")
+            changes.append((instance, f"{kind} {instance}/{pin} is open, not on {want}"))
         else:
             for net in nets:
                 if net != want:
-                    faults.append(f"{instance}/{pin} is on {net}, not only on {want}")
+                    changes.append((instance, f"{instance}/{pin} is on {net}, not only on {want}"))
 
     # Spare pins outside the LEF pins, and revision spares
     for (instance, pin), nets in sorted(pin_nets.items()):
         if (instance, pin) not in expected:
             for net in nets:
-                faults.append(f"{instance}/{pin} is on {net}, it must be open")
+                changes.append((instance, f"{instance}/{pin} is on {net}, it must be open"))
+
+    record = record or {}
+    faults.extend(text for instance, text in changes if instance not in record)
+    if not record:
+        return
+    changed = {instance for instance, _ in changes}
+    for instance in sorted(changed - set(record), key=natural):
+        faults.append(f"{instance} no longer looks untouched and is not in the change record")
+    for name, change in record.items():
+        if name not in components:
+            continue
+        if name not in changed:
+            faults.append(f"{name} is in the change record but still looks untouched")
+        elif change.role != "revision" and name in tie_nets:
+            check_taken(layout, cells, name, change, tie_nets[name], faults)
+
+
+# ----------------------------------------------------------------------------
+# Start layout of a metal-only change
+# ----------------------------------------------------------------------------
+def check_start(layout, start, cells, record, faults, figures):
+    """Holds every spare and every replaced tie to its master and place in
+    the start, and each moved revision bit's net to its start loads."""
+    components, before = layout["components"], start["components"]
+    by_plain = {plain(name): name for name in components}
+    start_plain = {plain(name): name for name in before}
+    replaced = {change.replaces for change in record.values() if change.role == "revision" and change.replaces}
+    held = sorted({plain(name) for name in list(components) + list(before) if is_spare(name)} | replaced,
+                  key=natural)
+    for name in held:
+        now, then = components.get(by_plain.get(name)), before.get(start_plain.get(name))
+        if then is None:
+            faults.append(f"{name} is not in the start layout")
+        elif now is None:
+            faults.append(f"{name} of the start layout is gone")
+        elif now["master"] != then["master"]:
+            faults.append(f"{name} is {now['master']}, {then['master']} in the start layout")
+        elif (now["status"], now["at"], now["orient"]) != (then["status"], then["at"], then["orient"]):
+            faults.append(f"{name} is {now['status']} at {now['at']} {now['orient']}, "
+                          f"{then['status']} at {then['at']} {then['orient']} in the start layout")
+    for tie in sorted(replaced):
+        component = components.get(by_plain.get(tie))
+        if component and component["status"] not in ("PLACED", "FIXED"):
+            faults.append(f"replaced tie {tie} is {component['status']}")
+    figures["start_places"] = f"{len(held)} spares and replaced ties held to the start layout"
+
+    # Nets of the moved revision bits
+    for name, change in sorted(record.items()):
+        if change.role != "revision" or change.replaces not in start_plain or name not in components:
+            continue
+        tie = start_plain[change.replaces]
+        outputs = cells.get(before[tie]["master"], {}).get("outputs", [])
+        nets = [net for net, entry in start["nets"].items()
+                for instance, pin in entry["members"] if instance == tie and pin in outputs]
+        if len(nets) != 1:
+            faults.append(f"{change.replaces} is on {len(nets)} nets in the start layout, 1 expected")
+            continue
+        net = nets[0]
+        if net not in layout["nets"]:
+            faults.append(f"net {plain(net)} of {change.replaces} in the start layout is gone")
+            continue
+        drivers, loads = ends(layout, cells, net)
+        expected = [(name, pin) for pin in cells.get(components[name]["master"], {}).get("outputs", [])]
+        if drivers != expected:
+            named = ", ".join(f"{plain(instance)}/{pin}" for instance, pin in drivers) or "nothing"
+            faults.append(f"{plain(net)} is driven by {named}, {name} alone expected")
+        start_loads = {(plain(instance), pin) for instance, pin in start["nets"][net]["members"]
+                       if instance != tie}
+        now_loads = {(plain(instance), pin) for instance, pin in layout["nets"][net]["members"]
+                     if instance != name}
+        if start_loads != now_loads:
+            gained, lost = sorted(now_loads - start_loads), sorted(start_loads - now_loads)
+            faults.append(f"{plain(net)} gains {len(gained)} and loses {len(lost)} pins besides its driver, "
+                          f"such as {'/'.join((gained or lost)[0])}")
+        figures["revision_net"] = f"{plain(net)} from {name} in place of {change.replaces}, loads {len(loads)}"
+
+
+def check_taken(layout, cells, name, change, tie_net, faults):
+    pin_nets = spare_pins(layout)
+    master = cells.get(layout["components"][name]["master"])
+    if not master:
+        return
+    for pin in master["inputs"]:
+        nets = pin_nets.get((name, pin), [])
+        if pin in change.tied_pins:
+            if nets != [tie_net]:
+                faults.append(f"{name}/{pin} is on {', '.join(map(plain, nets)) or 'no net'}, "
+                              f"the change record keeps it on {tie_net}")
+            continue
+        if not nets:
+            faults.append(f"input {name}/{pin} of a taken spare is open")
+        for net in nets:
+            if net == tie_net:
+                faults.append(f"input {name}/{pin} is still on {tie_net}, the change record takes it off")
+            elif not ends(layout, cells, net)[0]:
+                faults.append(f"input {name}/{pin} is on {plain(net)}, which has no driver")
+    for pin in master["outputs"]:
+        nets = pin_nets.get((name, pin), [])
+        if tie_net in nets:
+            faults.append(f"output {name}/{pin} is on {tie_net}")
+        elif not any(ends(layout, cells, net)[1] for net in nets):
+            faults.append(f"output {name}/{pin} of a taken spare drives no load")
+
+    if change.role != "register" or CLOCK_PIN not in master["inputs"]:
+        return
+    clock = pin_nets.get((name, CLOCK_PIN), [])
+    if not any(CLOCK_NET in net for net in clock):
+        faults.append(f"{name}/{CLOCK_PIN} is on {', '.join(map(plain, clock)) or 'no net'}, "
+                      f"not on a {CLOCK_NET} clock net")
+    for pin in master["inputs"] + master["outputs"]:
+        if pin in change.tied_pins:
+            continue
+        for net in pin_nets.get((name, pin), []):
+            if is_scan_net(layout, net):
+                faults.append(f"{name}/{pin} is on {plain(net)}, a scan chain net")
 
 
 def check_share(groups, plan, faults, figures):
@@ -415,9 +667,10 @@ def netlist_bits(netlist: Path) -> dict:
     return {name: int(bit) for name, bit in REVISION_CELL.findall(match.group(1))}
 
 
-def check_revision(layout, cells, groups, plan, netlist, faults, figures):
+def check_revision(layout, cells, groups, plan, netlist, faults, figures, record=None):
     components = layout["components"]
     spares = groups["revision"]
+    moved = {change.replaces: change for change in (record or {}).values() if change.role == "revision"}
     if not plan.revision_bits:
         if spares:
             faults.append(f"{sum(map(len, spares.values()))} revision spares at a level without a revision byte")
@@ -435,9 +688,15 @@ def check_revision(layout, cells, groups, plan, netlist, faults, figures):
         for instance, pin in entry["members"]:
             if instance in tie_names and pin in ("H", "L"):
                 tie_nets.setdefault(instance, []).append(net)
+    # A tie whose bit the change record moves to its spare must be open
     shared = {}
     for tie in ties:
         nets = tie_nets.get(tie, [])
+        if plain(tie) in moved:
+            for net in nets:
+                faults.append(f"revision tie {plain(tie)} is on {plain(net)}, but "
+                              f"{moved[plain(tie)].instance} takes its bit")
+            continue
         if len(nets) != 1:
             faults.append(f"revision tie {plain(tie)} is on {len(nets)} nets, 1 expected")
         for net in nets:
@@ -472,6 +731,7 @@ def check_revision(layout, cells, groups, plan, netlist, faults, figures):
         figures["revision_pairing"] = "by order of the tie names"
 
     by_bit = {bit: tie for tie, bit in bits.items()}
+    moves = []
     for bit in range(plan.revision_bits):
         tie = by_bit.get(bit)
         names = spares.get(bit, [])
@@ -492,30 +752,68 @@ def check_revision(layout, cells, groups, plan, netlist, faults, figures):
             distance = math.hypot(sx - tx, sy - ty)
         if distance > REVISION_REACH:
             faults.append(f"{names[0]} stands {distance:.2f} um from {plain(tie)}, over {REVISION_REACH} um")
-        net = tie_nets.get(tie, ["-"])[0]
-        figures[f"revision_bit_{bit}"] = (f"{plain(tie)} {tie_master.split('_')[0]} on {plain(net)}, "
-                                          f"{names[0]} at {distance:.2f} um")
+        change = (record or {}).get(names[0])
+        if change is None or change.role != "revision":
+            net = tie_nets.get(tie, ["-"])[0]
+            figures[f"revision_bit_{bit}"] = (f"{plain(tie)} {tie_master.split('_')[0]} on {plain(net)}, "
+                                              f"{names[0]} at {distance:.2f} um")
+            continue
+
+        # Bit moved to its spare
+        if change.replaces != plain(tie):
+            faults.append(f"{names[0]} replaces {change.replaces} in the change record, but stands beside "
+                          f"{plain(tie)}, the tie of bit {bit}")
+        outputs = cells[spare["master"]]["outputs"] if spare["master"] in cells else []
+        nets = [net for pin in outputs for net in spare_pins(layout).get((names[0], pin), [])]
+        if not any(ends(layout, cells, net)[1] for net in nets):
+            faults.append(f"{names[0]} takes bit {bit} from {plain(tie)} but drives no load")
+        moves.append(f"bit {bit} from {plain(tie)} to {names[0]}")
+        figures[f"revision_bit_{bit}"] = (f"{names[0]} {spare['master'].split('_')[0]} on "
+                                          f"{', '.join(map(plain, nets)) or '-'}, moved from {plain(tie)} "
+                                          f"at {distance:.2f} um")
     for bit in sorted(set(spares) - set(range(plan.revision_bits))):
         faults.append(f"{', '.join(spares[bit])} names bit {bit}, outside the revision byte")
+    for tie in sorted(set(moved) - {plain(tie) for tie in ties}):
+        faults.append(f"{moved[tie].instance} replaces {tie}, which is no revision tie")
+    if record is not None:
+        figures["revision_moves"] = "; ".join(moves) or "none"
 
 
-def check_level(def_file: Path, level: str, platform: Path, faults: list, figures: dict, netlist: Path = None):
+def check_level(def_file: Path, level: str, platform: Path, faults: list, figures: dict, netlist: Path = None,
+                record_file: Path = None, block_lefs=(), start_file: Path = None):
     """Appends the faults and figures of the spare cells of a placed DEF. The
-    netlist, where given, names the bit of each revision tie."""
+    netlist, where given, names the bit of each revision tie. A change record
+    lists the spares that a metal-only change has taken from the start
+    layout; block LEFs give the pin directions of hardened blocks for its
+    driver and load checks."""
     plan = PLANS[level]
     try:
-        cells = read_cells(platform / "lef")
-        layout = read_layout(def_file)
+        cells = read_cells(platform / "lef", block_lefs)
+        layout = read_layout(def_file, ports=record_file is not None)
     except (OSError, LayoutError) as error:
         faults.append(f"cannot read the layout: {error}")
+        return
+    try:
+        record = read_record(record_file) if record_file else None
+    except (OSError, LayoutError) as error:
+        faults.append(f"cannot read the change record: {error}")
+        return
+    try:
+        start = read_layout(start_file) if start_file else None
+    except (OSError, LayoutError) as error:
+        faults.append(f"cannot read the start layout: {error}")
         return
 
     groups = sort_components(layout, cells, faults)
     check_islands(layout, cells, groups, plan, faults, figures)
     check_share(groups, plan, faults, figures)
     check_reach(layout, cells, groups, plan, faults, figures)
-    check_revision(layout, cells, groups, plan, netlist, faults, figures)
-    check_nets(layout, cells, groups, faults)
+    if record is not None:
+        check_record(layout, cells, record, faults, figures)
+    check_revision(layout, cells, groups, plan, netlist, faults, figures, record)
+    check_nets(layout, cells, groups, faults, record)
+    if start is not None:
+        check_start(layout, start, cells, record, faults, figures)
 
 
 # ----------------------------------------------------------------------------
@@ -606,6 +904,11 @@ def main() -> int:
     parser.add_argument("--platform", type=Path, default=Path("build/platform/asap7"),
                         help="platform copy with the cell LEFs in lef/")
     parser.add_argument("--netlist", type=Path, help="gate netlist whose revision module names each tie's bit")
+    parser.add_argument("--change-record", type=Path,
+                        help="CSV of the spares that a metal-only change of the top has taken")
+    parser.add_argument("--start", type=Path, help="layout that the change started from, with the change record")
+    parser.add_argument("--block-lef", type=Path, action="append", default=[],
+                        help="abstract of a hardened block, for the pin directions on the taken spares' nets")
     parser.add_argument("--damage", choices=("island", "input"),
                         help="write a copy without a grid island, or with an island input off its tie, to --out")
     parser.add_argument("--island", help="grid island to remove (default the one whose loss leaves the widest gap)")
@@ -627,8 +930,13 @@ def main() -> int:
             return 1
         return 0
 
+    if args.change_record and args.level != "top":
+        parser.error("a change record is read at the top only")
+    if bool(args.change_record) != bool(args.start):
+        parser.error("a change record and its start layout go together")
     faults, figures = [], {}
-    check_level(args.def_file, args.level, args.platform, faults, figures, args.netlist)
+    check_level(args.def_file, args.level, args.platform, faults, figures, args.netlist,
+                args.change_record, args.block_lef, args.start)
     for name, value in figures.items():
         print(f"check_spares: {name:<20} {value}")
     for fault in faults[:100]:

@@ -69,7 +69,7 @@ ci-levels: ci-flow-top
 # Whole CI
 # ----------------------------------------------------------------------------
 ci: ci-lock ci-model ci-bench-tfm_top ci-bench-tfm_slice ci-coverage-tfm_top ci-coverage-tfm_slice \
-    ci-flow-slice ci-flow-top ci-equiv ci-scan ci-levels ci-checks
+    ci-flow-slice ci-flow-top ci-equiv ci-scan ci-levels ci-checks ci-r03
 	@echo "CI: every step passed"
 
 .PHONY: ci ci-lock ci-model ci-flow-slice ci-flow-top ci-equiv ci-scan ci-levels ci-checks

@@ -210,6 +210,64 @@ def revision_rows(components: dict, pins: dict, bits: dict) -> list:
     return rows, faults
 
 
+# ----------------------------------------------------------------------------
+# Change record of a metal-only change
+# ----------------------------------------------------------------------------
+RECORD_COLUMNS = ("instance", "cell", "island", "role", "rtl_name", "tied_pins", "replaces")
+
+
+def read_record(path: Path) -> dict:
+    rows = {}
+    with path.open(newline="") as stream:
+        reader = csv.DictReader(stream)
+        missing = [column for column in RECORD_COLUMNS if column not in (reader.fieldnames or [])]
+        if missing:
+            raise TableError(f"{path} has no column {', '.join(missing)}")
+        for row in reader:
+            if None in row or None in row.values():
+                raise TableError(f"{path}, line {reader.line_num}: too {'many' if None in row else 'few'} fields")
+            row = {column: value.strip() for column, value in row.items()}
+            if row["instance"] in rows:
+                raise TableError(f"{path}, line {reader.line_num}: {row['instance']} is listed twice")
+            rows[row["instance"]] = row
+    if not rows:
+        raise TableError(f"{path} lists no spare")
+    return rows
+
+
+def mark_taken(rows: list, revision: list, record: dict) -> list:
+    """Adds the RTL name of each taken spare to its row, and holds the
+    revision table to the record's moved bits."""
+    faults = []
+    by_name = {row["instance"]: row for row in rows}
+    for row in rows:
+        row["taken"], row["rtl_name"] = "no", ""
+    for name, change in record.items():
+        row = by_name.get(name)
+        if row is None:
+            faults.append(f"{name} of the change record is no spare of the layout")
+            continue
+        if row["cell"] != change["cell"]:
+            faults.append(f"{name} is {row['cell']}, the change record has {change['cell']}")
+        row["taken"], row["rtl_name"] = "yes", change["rtl_name"]
+
+    moved = {change["instance"]: change for change in record.values() if change["role"] == "revision"}
+    for bit in revision:
+        change = moved.pop(bit["spare"], None)
+        if change is None:
+            if bit["driver"] != "tie":
+                faults.append(f"bit {bit['bit']}: driven by {bit['spare']}, which the change record does not move")
+            continue
+        if bit["driver"] != "spare":
+            faults.append(f"bit {bit['bit']}: the change record moves it to {bit['spare']}, but {bit['tie']} drives it")
+        if change["replaces"] != bit["tie"]:
+            faults.append(f"bit {bit['bit']}: the change record replaces {change['replaces']}, "
+                          f"but the bit's tie is {bit['tie']}")
+    for name in moved:
+        faults.append(f"{name} of the change record stands beside no revision tie")
+    return faults
+
+
 def write_csv(path: Path, rows: list, columns):
     path.parent.mkdir(parents=True, exist_ok=True)
     with path.open("w", newline="") as stream:
@@ -225,11 +283,13 @@ def main() -> int:
     parser.add_argument("--csv", type=Path, required=True)
     parser.add_argument("--netlist", type=Path, help="synthesised top netlist with module revision")
     parser.add_argument("--revision-csv", type=Path)
+    parser.add_argument("--change-record", type=Path,
+                        help="spares taken by a metal-only change of the top, marked in the table by RTL name")
     args = parser.parse_args()
     if args.level == "top" and not (args.netlist and args.revision_csv):
         parser.error("the top needs --netlist and --revision-csv")
-    if args.level == "slice" and (args.netlist or args.revision_csv):
-        parser.error("the slice holds no revision byte")
+    if args.level == "slice" and (args.netlist or args.revision_csv or args.change_record):
+        parser.error("the slice holds no revision byte and takes no change record")
 
     try:
         components, pins = read_layout(args.def_file)
@@ -237,6 +297,8 @@ def main() -> int:
         if args.level == "top":
             revision, revision_faults = revision_rows(components, pins, read_revision(args.netlist))
             faults += revision_faults
+        if args.change_record:
+            faults += mark_taken(rows, revision, read_record(args.change_record))
     except (OSError, TableError) as error:
         print(f"spare_table: {args.def_file}: {error}", file=sys.stderr)
         return 1
@@ -245,10 +307,15 @@ def main() -> int:
             print(f"spare_table: {args.def_file}: {fault}", file=sys.stderr)
         return 1
 
-    write_csv(args.csv, rows, ("instance", "cell", "x_um", "y_um", "orientation", "island"))
+    columns = ["instance", "cell", "x_um", "y_um", "orientation", "island"]
+    if args.change_record:
+        columns += ["taken", "rtl_name"]
+    write_csv(args.csv, rows, columns)
     alone = sum(1 for row in rows if row["island"].startswith("rev"))
+    taken = sum(1 for row in rows if row.get("taken") == "yes")
     print(f"spare_table: {args.level}, {len(islands)} islands of {len(ROLES)} cells"
-          + (f" and {alone} revision spares" if args.level == "top" else "") + f", written to {args.csv}")
+          + (f" and {alone} revision spares" if args.level == "top" else "")
+          + (f", {taken} taken by the change record" if args.change_record else "") + f", written to {args.csv}")
     if args.level == "top":
         write_csv(args.revision_csv, revision, list(revision[0]))
         value = sum(row["value"] << row["bit"] for row in revision)
