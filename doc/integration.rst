@@ -438,7 +438,10 @@ routed database (Functional ECO procedures of a routed layout, sections 2 and 3)
    1 comes from the island's ``tiehi``, and the unused inputs stay tied low. A spare flop's CLK is
    connected to a clock net of its domain like any other input, and its SI and SE stay tied low, so that it
    stays off the scan chains.
-4. Route the touched nets again by incremental global and detailed routing, with every other wire as it was.
+4. Route the new branches alone, each from the nearest pin of the net that it joins, with every other wire
+   held as it was, and splice their wiring into the changed layout (Functional ECO procedures of a routed
+   layout, section 8). Routing the touched nets again as a whole serves only where the upper masks may
+   change.
 5. Compare every wire with the start layout, and record the touched nets, the nets routed again and every
    neighbour whose wire the router moved.
 6. Time the changed paths at every corner, and sign the changed level off again.
@@ -490,6 +493,36 @@ A new revision byte is set as follows.
 Revision 0x03, for example, changes bit 0 alone, whose net moves from its TIELOx1 to ``spare_rev0_tiehi``.
 The revision table of the changed layout then shows ``spare`` as the driver of bit 0.
 
+9.5 Change of release 1.4
+-------------------------
+
+Release 1.4 adds STATUS[5] (fabric reset seen) and moves ID to 0x54464D03 on release 1.3's routed top, in
+M1 to M4 and V1 to V3 alone. It takes seven spares of island ``h3`` (a scan flop, AND4, AND2, NOR2, OR2,
+INV and AO21) and moves bit 0 of the revision byte to ``spare_rev0_tiehi``. The procedure was run as
+``make r03-gds`` in the steps below, on this machine with 8 threads.
+
+====  ==================================================================  ==========================
+Step  Work                                                                Time
+====  ==================================================================  ==========================
+1     start DEF, netlist, parasitics and GDS compared with release 1.3's  under 1 minute
+      hand-off
+2     spares joined to their nets, branches routed on M2 to M4 with       4 rounds, 1.6 minutes in
+      every other wire held, markers read, wiring spliced                 all
+3     route check, extraction and timing of the whole changed top         under 1 minute
+4     GDS merge and pictures                                              under 1 minute
+5     mask list against release 1.3's GDS (``make handoff-r03``)          about 9 minutes
+====  ==================================================================  ==========================
+
+A branch that ends beside a held wire can break an end-of-line rule that the router cannot mend without
+moving that wire, and a pin can offer no access point between held wires. Such a branch takes the next
+nearest pin of its net in the next round. Four of the ten branches to base nets moved so, three of them
+twice, and the fourth round routed clean. The spare flop's CLK joins the
+leaf ``clknet_leaf_1_fabric_clk`` by a branch on M1 to M4 from the pin access of the nearest sink, 0.47 um
+away. This is an exception to the top's clock layers (M4 to M7), because V4 and above stay as released.
+The masks that differ from release 1.3 are M1, V1, M2, V2, M3, V3 and M4, and every other layer of the
+GDS is unchanged. The record of the change gives each spare, net, slack and check (Release 1.4: STATUS[5]
+by a metal-only change).
+
 10 Known limits
 ===============
 
@@ -504,10 +537,15 @@ No.  Limit                                                    Effect
                                                               estimates
 3    Pass-through partners must wait four ``pass_clk`` edges  a word or credit sent earlier can be lost
      after ``pass_rst_n`` rises
-4    STATUS[4] does not tell which reset set it, and during   the host sees ERROR on every transfer until 10
-     a reset every transfer answers ERROR                     ``fabric_clk`` cycles after the later of the
+4    During a reset every transfer answers ERROR, and in      the host sees ERROR on every transfer until 10
+     release 1.3 STATUS[4] does not tell which reset set it   ``fabric_clk`` cycles after the later of the
                                                               core and fabric resets rises, and then
-                                                              STATUS[4] = 1 until it writes 1 to clear it
+                                                              STATUS[4] = 1 until it writes 1 to clear it.
+                                                              In release 1.4 STATUS[5] tells a fabric reset
+                                                              from a core reset alone (Interface, section
+                                                              5.3). After the host has cleared both bits,
+                                                              STATUS[4] = 1 with STATUS[5] = 0 shows a core
+                                                              reset alone, and STATUS[5] = 1 a fabric reset
 5    Either reset clears the fabric copies of the setup       setup reads 0 and STATUS[4] reads 1 until the
      registers but not the slices' own                        host writes them, while the slices keep and
                                                               use their values. Release 1.1 has no STATUS[4]
