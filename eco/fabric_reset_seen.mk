@@ -207,6 +207,14 @@ signoff-r03: r03-gds r03-src r03-synth
 	cat $(R03_OWN_CHECKS_LOG); \
 	exit $$status
 
+# Setup and hold in every mode and corner, flat timing, power and wire of
+# the changed top against release 1.3's, from both sign-off runs
+r03-compare:
+	$(PYTHON) $(R03_PATCH)/compare.py --before $(CI_OUT)/tfm_top/report.json \
+	  --after $(CI_OUT)/tfm_top_r03/report.json --flat-before $(CHECKS_DIR) --flat-after $(R03_CHECKS_DIR)
+
+.PHONY: r03-compare
+
 # ----------------------------------------------------------------------------
 # Continuous integration of the change
 # ----------------------------------------------------------------------------
