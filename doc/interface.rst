@@ -264,25 +264,29 @@ table half.
 The register map is given below. Bits outside the fields read 0 and are ignored on writes. The reset values
 are those that reads return after either reset. The setup registers in the slices are not reset and keep the
 values last written, so the host writes the setup again after any reset (section 7). STATUS[4] is the
-exception: it is set by either reset, as section 5.3 gives.
+exception: it is set by either reset, as section 5.3 gives. Release 1.4 adds STATUS[5], which the fabric
+reset sets, so STATUS and ID have a reset value for each release.
 
-==================  ==========  ======  ==========  ===================================================
-Address             Name        Access  Reset       Fields
-==================  ==========  ======  ==========  ===================================================
-0x00000             CTRL        RW      0           [0] enable
-0x00004             STATUS      R, W1C  0x10        section 5.3
-0x00008             START_BIN   RW      0           [7:0] first processed bin, 0 to 128, a larger value
-                                                    answers ERROR
-0x0000C             ROWS        RW      0           [8:0] rows per shot minus one (1 to 512 rows)
-0x00010             LAYER1_ROW  RW      0           [9:0] first row of layer 1
-0x00014             LAYER2_ROW  RW      0           [9:0] first row of layer 2
-0x0001C             ID          R       0x54464D02  [31:8] block code 0x54464D, [7:0] revision byte
-0x20000 to 0x203FC  TWIDDLE     W       none        entry k = addr[9:2], written to every slice
-0x40000 to 0x5FFFC  TABLE       W       none        slice addr[16:14], layer addr[13:12], index i =
-                                                    addr[11:2]
-0x60000 to 0x63FFC  TABLE_ALL   W       none        layer addr[13:12], index i = addr[11:2], written to
-                                                    every slice
-==================  ==========  ======  ==========  ===================================================
+==================  ==========  ======  ===================  ===================================================
+Address             Name        Access  Reset                Fields
+==================  ==========  ======  ===================  ===================================================
+0x00000             CTRL        RW      0                    [0] enable
+0x00004             STATUS      R, W1C  0x10, and 0x30 in    section 5.3
+                                        release 1.4
+0x00008             START_BIN   RW      0                    [7:0] first processed bin, 0 to 128, a larger value
+                                                             answers ERROR
+0x0000C             ROWS        RW      0                    [8:0] rows per shot minus one (1 to 512 rows)
+0x00010             LAYER1_ROW  RW      0                    [9:0] first row of layer 1
+0x00014             LAYER2_ROW  RW      0                    [9:0] first row of layer 2
+0x0001C             ID          R       0x54464D02, and      [31:8] block code 0x54464D, [7:0] revision byte
+                                        0x54464D03 in
+                                        release 1.4
+0x20000 to 0x203FC  TWIDDLE     W       none                 entry k = addr[9:2], written to every slice
+0x40000 to 0x5FFFC  TABLE       W       none                 slice addr[16:14], layer addr[13:12], index i =
+                                                             addr[11:2]
+0x60000 to 0x63FFC  TABLE_ALL   W       none                 layer addr[13:12], index i = addr[11:2], written to
+                                                             every slice
+==================  ==========  ======  ===================  ===================================================
 
 The layer of row r is 0 for r below LAYER1_ROW, 1 for r below LAYER2_ROW and 2 otherwise, so a layer is
 skipped when its first row is not below the next one's. A TWIDDLE word holds W(k), the sine part in bits
@@ -290,18 +294,18 @@ skipped when its first row is not below the next one's. A TWIDDLE word holds W(k
 16 and local frequency fl = i mod 16 for that layer, Q in bits 31:16 and I in bits 15:0, Q1.15. The memories
 are not cleared by any reset and must be loaded after power-up.
 
-ID is a constant. Its revision byte reads 0x02 in this release and is drawn from one tie cell a bit, which
+ID is a constant. Its revision byte reads 0x02 in release 1.3 and is drawn from one tie cell a bit, which
 a change in the metal layers alone can swap for the opposite tie beside it (Specification, section 8.7). A
 later layout of the same base layers can therefore read another revision byte, while bits 31:8 stay
-0x54464D.
+0x54464D. Release 1.4 is such a layout, and its revision byte reads 0x03.
 
 5.3 STATUS
 ----------
 
 The fields of STATUS are given below. The sticky bits 2 and 3 are held in the core domain, so a write of 1
-clears them once it has passed the host queue, and a read right after that write may still return 1. Bit 4
-is held on the fabric side and clears at the data phase of the write itself, so the next read returns 0.
-Other bits ignore writes.
+clears them once it has passed the host queue, and a read right after that write may still return 1. Bit 4,
+and bit 5 of release 1.4, are held on the fabric side and clear at the data phase of the write itself, so
+the next read returns 0. One write can clear any set of the sticky bits. Other bits ignore writes.
 
 ===  =============  ========================================================================================
 Bit  Name           Meaning
@@ -316,31 +320,43 @@ Bit  Name           Meaning
      dropped        core reset
 4    reset seen     sticky, set by a core reset and by a fabric reset, cleared by W1C. 1 after power-up. A
                     reset that takes effect in the cycle of the clear leaves it set
+5    fabric reset   release 1.4 only. Sticky, set by a fabric reset, cleared by W1C. 1 after power-up. A core
+     seen           reset alone leaves it unchanged, and a fabric reset that takes effect in the cycle of the
+                    clear leaves it set
 ===  =============  ========================================================================================
 
-Bits 31 to 5 are reserved and read 0. STATUS[4] tells the host that a reset has cleared the fabric copies
-of CTRL and the setup registers since the host last cleared the bit, so the setup must be written again
-(section 5.5). It is set in every cycle in which the fabric reset or the core reset is in effect on the
-fabric side. The core reset arrives there through the synchroniser of the core's alive flag, the same path
-that closes the host queue (Specification, section 10.5). Every transfer answers ERROR while either reset
-is in effect and until the queue has opened again (section 5.4, case 1), so the first transfer answered
-OKAY after a reset reads the bit as 1, as the table below gives for each case. ``pass_rst_n`` does not
-touch it.
+Bits 31 to 6 are reserved and read 0, and so does bit 5 in release 1.3. STATUS[4] tells the host that a
+reset has cleared the fabric copies of CTRL and the setup registers since the host last cleared the bit, so
+the setup must be written again (section 5.5). It is set in every cycle in which the fabric reset or the
+core reset is in effect on the fabric side. The core reset arrives there through the synchroniser of the
+core's alive flag, the same path that closes the host queue (Specification, section 10.5). Every transfer
+answers ERROR while either reset is in effect and until the queue has opened again (section 5.4, case 1), so
+the first transfer answered OKAY after a reset reads the bit as 1. ``pass_rst_n`` does not touch it.
 
-========================  ==========================================================================
-Reset                     STATUS[4] at the first transfer answered OKAY afterwards
-========================  ==========================================================================
-Power-up                  1, since power-up passes through the fabric reset
-``core_rst_n`` alone      1, set from within 4 ``fabric_clk`` cycles after the core reset takes effect
-                          until the fabric side sees it released
-``fabric_rst_n`` alone    1, set while the synchronised fabric reset is low
-Both, in either order     1, set from the first to take effect until the later is released
-``pass_rst_n`` alone      unchanged
-========================  ==========================================================================
+STATUS[5] of release 1.4 is set in every ``fabric_clk`` cycle in which the synchronised fabric reset is low,
+and the core reset does not touch it. A host that has cleared both bits, for example by one write of 0x30,
+therefore tells a core reset alone by STATUS[4] = 1 with STATUS[5] = 0. STATUS[5] = 1 shows a fabric reset,
+with or without a core reset. The table below gives both bits at the first transfer answered OKAY after
+each reset. For every reset but power-up the host is taken to have cleared both bits before it.
+
+========================  ==============================================================  =============
+Reset                     STATUS[4]                                                       STATUS[5]
+                                                                                          (release 1.4)
+========================  ==============================================================  =============
+Power-up                  1, since power-up passes through the fabric reset               1
+``core_rst_n`` alone      1, set from within 4 ``fabric_clk`` cycles after the core       0
+                          reset takes effect until the fabric side sees it released
+``fabric_rst_n`` alone    1, set while the synchronised fabric reset is low               1
+Both, in either order     1, set from the first to take effect until the later is         1
+                          released
+``pass_rst_n`` alone      unchanged                                                       unchanged
+========================  ==============================================================  =============
 
 A STATUS write that answers OKAY in the same cycle as a reset takes effect on the fabric side leaves the
-bit set, because the reset wins over the clear. Release 1.1 has no such bit. Its STATUS[4] is reserved and
-reads 0, and its ID reads 0x54464D01, so a host can tell from the revision byte whether the bit exists.
+bit set, because the reset wins over the clear. For STATUS[5] only the fabric reset counts, and a clear
+during a core reset takes effect whenever the write answers OKAY. Release 1.1 has no STATUS[4]. Its bit 4
+is reserved and reads 0, and its ID reads 0x54464D01. Release 1.3 has no STATUS[5], its bit 5 reads 0, and
+its ID reads 0x54464D02. A host can thus tell from the revision byte which of the bits exist.
 
 5.4 Responses
 -------------
@@ -410,7 +426,8 @@ Address                       Read data
 CTRL and the setup registers  the fabric copy, which changes at the data phase of a write, before the core
                               applies it
 STATUS                        the fields of section 5.3
-ID                            0x54464D02, the revision byte in bits 7:0 (section 5.2)
+ID                            0x54464D02 in release 1.3 and 0x54464D03 in release 1.4, the revision byte in
+                              bits 7:0 (section 5.2)
 TWIDDLE, TABLE, TABLE_ALL     0, with OKAY
 ============================  ============================================================================
 
@@ -459,16 +476,17 @@ Reset                   While in reset                     After release
                         in progress is cut without         accepted beat starts a packet. CTRL, STATUS[3:0]
                         ``image_tlast`` and not            and the setup registers read 0 and STATUS[4] reads
                         continued. Every AHB-Lite          1, while the slices keep their setup values until
-                        transfer answers ERROR. Writes in  they are written again. AHB-Lite transfers answer
-                        the host queue are discarded       OKAY again within 10 ``fabric_clk`` cycles after
+                        transfer answers ERROR. Writes in  they are written again. STATUS[5] of release 1.4
+                        the host queue are discarded       keeps its value. AHB-Lite transfers answer OKAY
+                                                           again within 10 ``fabric_clk`` cycles after
                                                            ``core_rst_n`` rises
 ``fabric_rst_n`` alone  Every AHB-Lite transfer answers    CTRL, STATUS[0] and the setup registers read 0 and
-                        ERROR. The core's applied enable   STATUS[4] reads 1, while the slices keep their
-                        is cleared, so no new shot         setup values until they are written again.
-                        starts. A shot in flight           STATUS[2] and STATUS[3] keep their values.
-                        completes and its rows are sent.   Transfers answer OKAY within 10 ``fabric_clk``
-                        Packets are accepted and           cycles after ``fabric_rst_n`` rises
-                        discarded
+                        ERROR. The core's applied enable   STATUS[4] reads 1, and so does STATUS[5] of
+                        is cleared, so no new shot         release 1.4, while the slices keep their setup
+                        starts. A shot in flight           values until they are written again. STATUS[2]
+                        completes and its rows are sent.   and STATUS[3] keep their values. Transfers answer
+                        Packets are accepted and           OKAY within 10 ``fabric_clk`` cycles after
+                        discarded                          ``fabric_rst_n`` rises
 ``pass_rst_n`` alone    ``pass_out_valid`` and             the stages take words and credits from the fourth
                         ``pass_in_credit`` are 0           ``pass_clk`` edge after ``pass_rst_n`` rises
 Several together        each does as above                 the host queue opens within 10 ``fabric_clk``

@@ -128,15 +128,17 @@ reset may be asserted at any time, alone or with the others, and the resets may 
 The table below gives what each reset does when it is asserted alone, and its minimum low time. SRAM
 contents (state, tables, twiddles) and the setup registers in the slices are cleared by no reset. The fabric
 copies of the setup registers read 0 after either reset, so the host writes the setup again after any reset.
-Either reset also sets STATUS[4] (reset seen), which tells the host so (Interface, section 5.3).
+Either reset also sets STATUS[4] (reset seen), which tells the host so (Interface, section 5.3). In release
+1.4 the fabric reset also sets STATUS[5] (fabric reset seen), which the core reset leaves unchanged, so the
+host can tell a core reset alone from a fabric reset.
 
 ================  ================  ====================================  ==================================
 Reset             Minimum low time  Clears                                Keeps
 ================  ================  ====================================  ==================================
 ``core_rst_n``    8 ``fabric_clk``  the shot state of every slice,        the setup registers and slice
-                  cycles (26.7 ns)  ``ascan_rx`` framing and its applied  index in the slices, and memory
-                                    enable, ``shot_ctrl``, the crossbar,  contents
-                                    ``row_reduce``, the image FIFO, both
+                  cycles (26.7 ns)  ``ascan_rx`` framing and its applied  index in the slices, memory
+                                    enable, ``shot_ctrl``, the crossbar,  contents, and STATUS[5] of
+                                    ``row_reduce``, the image FIFO, both  release 1.4
                                     sides of the host queue, the held
                                     table half, STATUS[2] and STATUS[3],
                                     and the fabric copies of CTRL and
@@ -146,7 +148,8 @@ Reset             Minimum low time  Clears                                Keeps
                                     registers, the held table half, both  memory contents. A shot in flight
                                     sides of the host queue, and the      completes and its rows are sent
                                     enable applied by ``ascan_rx``. Sets
-                                    STATUS[4]
+                                    STATUS[4], and in release 1.4
+                                    STATUS[5]
 ``pass_rst_n``    4 ``pass_clk``    the four pass-through stages, so      everything else
                   cycles (10 ns)    valid and credit are 0
 ================  ================  ====================================  ==================================
@@ -770,9 +773,9 @@ a routed layout, section 2). The Integration notes, section 9, give how such a c
 
 ID reads the code 0x54464D in bits 31:8 and the revision byte in bits 7:0 (Interface, section 5.2). The
 revision byte comes from the wrapper ``revision``, whose parameter ``VALUE`` gives its output ``rev[7:0]``.
-It is instanced as ``u_revision`` in the fabric side of ``host_if``, with the value 0x02. The wrapper is
-behavioural, so the testbench needs no cell model for it. It is an RTL change after the freeze, made so
-that a metal-only change can set the revision (Design review, finding R22).
+It is instanced as ``u_revision`` in the fabric side of ``host_if``, with the value 0x02 in release 1.3 and
+0x03 in release 1.4. The wrapper is behavioural, so the testbench needs no cell model for it. It is an RTL
+change after the freeze, made so that a metal-only change can set the revision (Design review, finding R22).
 
 Synthesis holds the wrapper whole with the ports of its text and gives each constant output a tie cell of
 its own (``TOP_WHOLE`` in ``flow/top/top.mk``). Each bit thus has its own TIEHIx1 or TIELOx1, named
@@ -792,7 +795,8 @@ Bit         Value  Tie      Spare beside it
 
 A metal-only change of the revision moves the net of each changed bit from its tie to the spare beside it,
 on M1 and M2, and leaves the tie in place with its output open. The revision spares belong to no island, and
-no other change takes them.
+no other change takes them. Release 1.4 sets revision 0x03, which changes bit 0 alone. Its net moves from the
+TIELOx1 to ``spare_rev0_tiehi``, and bits 1 to 7 keep their ties.
 
 9 Power grid and IR drop
 ========================
@@ -938,7 +942,9 @@ value started. The fabric side therefore never sees the acknowledge ahead of bus
 The core holds its alive flag at 0 throughout its reset, so the synchronised flag is the core reset as the
 fabric side sees it. STATUS[4] is set in every ``fabric_clk`` cycle in which that flag or the synchronised
 fabric reset is low, and the set wins over a W1C clear in the same cycle. Its reset register is therefore a
-fabric-domain register whose next state reads only fabric-domain signals, and adds no crossing.
+fabric-domain register whose next state reads only fabric-domain signals, and adds no crossing. STATUS[5] of
+release 1.4 is set by the synchronised fabric reset alone, with the same priority over its clear, and adds
+no crossing either.
 
 10.6 Hold margin and minimum input delays
 -----------------------------------------
@@ -1018,11 +1024,13 @@ through its ports only. It checks every image pixel against the expected image, 
 and pass-through rules of the Interface document, and prints the FIGURE lines below. Every STATUS read that
 completes with OKAY must return 0 in bits 31 to 5, and bit 4 as the bench's own record of resets and W1C
 writes gives it. Every ID read must return 0x54464D02. The testbench is locked, and the sign-off
-configurations of both levels run it on the RTL and on the gate-level netlist, where the revision byte
-comes from the tie cells of section 8.7. A crossbar assertion fails any run in which one receiver gets
-words from two senders in the same cycle. Each run loads only the tables it uses, because a full table load
-takes 24,576 host writes, about 115,000 core cycles. All runs together must finish in 40 seconds in
-Verilator.
+configurations of both levels run it on the RTL and on the gate-level netlist, where the revision byte comes
+from the tie cells of section 8.7. The testbench of release 1.4 is this one with a patch applied to a copy
+of it. It requires 0 in bits 31 to 6, bits 4 and 5 as its record gives them, and ID 0x54464D03, and its
+reset runs require STATUS[5] to read 0 after a core reset alone. A crossbar assertion fails any run in which
+one receiver gets words from two senders in the same cycle. Each run loads only the tables it uses, because
+a full table load takes 24,576 host writes, about 115,000 core cycles. All runs together must finish in 40
+seconds in Verilator.
 
 The testbench runs are listed below.
 
