@@ -22,10 +22,13 @@ r03-rtl:
 	  -- sh -c 'rm -rf $(R03_SRC)/rtl && mkdir -p $(R03_SRC) && cp -r rtl $(R03_SRC)/ && \
 	            patch -p1 -s -F 0 -N -d $(R03_SRC) < $(R03_PATCH)/rtl.patch'
 
+# The cases' folder also holds the fixtures of the project's checks, one of
+# which names the withdrawn macro on purpose. They are left out of the copy,
+# since check-withdrawn reads the whole build folder.
 r03-tb:
 	$(STAGE) $(R03_DIR)/tb.stamp --in tb tests/cases $(R03_PATCH)/tb.patch --out $(R03_SRC)/tb/tfm_tb.sv \
 	  -- sh -c 'rm -rf $(R03_SRC)/tb $(R03_SRC)/tests && mkdir -p $(R03_SRC)/tests && cp -r tb $(R03_SRC)/ && \
-	            cp -r tests/cases $(R03_SRC)/tests/ && \
+	            cp -r tests/cases $(R03_SRC)/tests/ && rm -rf $(R03_SRC)/tests/cases/checks && \
 	            patch -p1 -s -F 0 -N -d $(R03_SRC) < $(R03_PATCH)/tb.patch'
 
 r03-src: r03-rtl r03-tb
