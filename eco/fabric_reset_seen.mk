@@ -144,17 +144,17 @@ r03-gds: r03-final
 # The slice views are those of release 1.3, and the top's scan chains are
 # unchanged, because the new register is on no chain.
 R03_CHECKS_DIR := $(R03_DIR)/checks
-R03_VIEWS      := TOP_FINAL_DEF=$(R03_DIR)/final.def TOP_FINAL_NETLIST=$(R03_DIR)/final.v \
+R03_CHECK_VIEWS      := TOP_FINAL_DEF=$(R03_DIR)/final.def TOP_FINAL_NETLIST=$(R03_DIR)/final.v \
                   TOP_FINAL_SPEF=$(R03_DIR)/final.spef CHECKS_DIR=$(R03_CHECKS_DIR)
 
 r03-check-flat-timing:
-	$(MAKE) check-flat-timing $(R03_VIEWS)
+	$(MAKE) check-flat-timing $(R03_CHECK_VIEWS)
 
 r03-check-top-drop:
-	$(MAKE) check-top-drop $(R03_VIEWS) TOP_DROP_REPORT=$(R03_CHECKS_DIR)/top_drop.rpt
+	$(MAKE) check-top-drop $(R03_CHECK_VIEWS) TOP_DROP_REPORT=$(R03_CHECKS_DIR)/top_drop.rpt
 
 r03-check-clocks:
-	$(MAKE) check-clocks $(R03_VIEWS)
+	$(MAKE) check-clocks $(R03_CHECK_VIEWS)
 
 r03-scan-top:
 	$(MAKE) scan-top SCAN_NETLISTS= TOP_SCAN_NETLIST=$(R03_DIR)/final.v SCAN_DIR=$(R03_DIR)/scan
