@@ -499,14 +499,15 @@ The revision table of the changed layout then shows ``spare`` as the driver of b
 Release 1.4 adds STATUS[5] (fabric reset seen) and moves ID to 0x54464D03 on release 1.3's routed top, in
 M1 to M4 and V1 to V3 alone. It takes seven spares of island ``h3`` (a scan flop, AND4, AND2, NOR2, OR2,
 INV and AO21) and moves bit 0 of the revision byte to ``spare_rev0_tiehi``. The procedure was run as
-``make r03-gds`` in the steps below, on this machine with 8 threads.
+``make r03-gds`` in the steps below. The times are those of run ``top M1``, the release build, with 8
+threads.
 
 ====  ==================================================================  ==========================
 Step  Work                                                                Time
 ====  ==================================================================  ==========================
 1     start DEF, netlist, parasitics and GDS compared with release 1.3's  under 1 minute
       hand-off
-2     spares joined to their nets, branches routed on M2 to M4 with       4 rounds, 1.6 minutes in
+2     spares joined to their nets, branches routed on M2 to M4 with       4 rounds, 1.4 minutes in
       every other wire held, markers read, wiring spliced                 all
 3     route check, extraction and timing of the whole changed top         under 1 minute
 4     GDS merge and pictures                                              under 1 minute
