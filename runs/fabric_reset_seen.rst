@@ -8,10 +8,10 @@ place and orientation, fill included, and the slice is not touched. The RTL and 
 patches in ``eco/fabric_reset_seen``, which make applies to copies under ``build/fabric_reset_seen/src``,
 and the layout change is ``make r03-gds`` (Functional ECO procedures of a routed layout, section 8;
 Integration notes, section 9.5). Unless a section says otherwise, the figures come from run ``top M1``:
-``make signoff`` from a clean checkout of commit 1c9aba1 and an empty build folder, and then ``make
-signoff-r03 SIGNOFF_FLAGS=--record`` on the same build with the checkout at 9394e94, which changes no input
-of the base layer (Sign-off report excerpts, section 15). A development build of the same
-sources gave the same start checksums, rounds, changed DEF and slacks.
+``make signoff`` from a clean checkout of commit 03b1c7c and an empty build folder, and then ``make
+signoff-r03 SIGNOFF_FLAGS=--record`` on the same build (Sign-off report excerpts, section 15). A first
+build of the same kind at commits 1c9aba1 and 9394e94, and a development build, gave the same start
+checksums (the GDS's dates aside), rounds, changed DEF and slacks.
 
 1 Start
 =======
@@ -26,7 +26,7 @@ View                   Release 1.3 (sha256)  Start (sha256)        Result
 ``tfm_top.def``        3921e5dc4af1adfc      3921e5dc4af1adfc      equal
 ``tfm_top.v``          45ebbf66efcacb99      45ebbf66efcacb99      equal
 ``tfm_top.spef``       f7bb9a3e47aa635a      f7bb9a3e47aa635a      equal
-``tfm_top.gds``        fd5d993b7cbb5064      b87ddd6101ddb14e      differs in the dates only
+``tfm_top.gds``        fd5d993b7cbb5064      e4937d6764fa70d3      differs in the dates only
 GDS without dates      2eeea814664f42cf      2eeea814664f42cf      equal
 =====================  ====================  ====================  ==========================
 
@@ -315,7 +315,10 @@ moved: ``frozen`` found 0 changes of cells, masters and places (``base_layers``)
 comparison (``make test-cells-r03``) found 0 added, removed, resized or moved against release 1.3's top,
 fill included, after refusing a copy with one spare moved by one site. The two figures stay open in
 ``signoff/pending`` under ``tfm_top_r03:goals`` with a ``tool:`` reason, since the design follows the plan
-and the count is the command's.
+and the count is the command's. The sign-off's own list of exceptions to ``[frozen]`` was tried on the
+changed DEF with the two cells named (``signoff run ... --only frozen,goals``): it applies to the kept
+items alone, so the run failed ``frozen`` on two names that match no change and the figures still read 1
+and 1. It is not used.
 
 10 What went unchecked
 ======================

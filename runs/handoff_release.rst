@@ -180,7 +180,7 @@ notes           size report (spares counted apart) and hand-off notes (they name
 =============
 
 The list below is the ``SHA256SUMS`` file that ``make handoff-r03`` wrote into ``build/handoff_r03`` on the
-release build of release 1.4 (run ``top M1``), in the checkout at commit 68339b2 (Sign-off report excerpts,
+release build of release 1.4 (run ``top M1``), in the checkout at commit 03b1c7c (Sign-off report excerpts,
 sections 15 and 16), copied here unchanged in the literal block. Only the top changed. The slice's views
 and the bank map, size report and pin table of release 1.3 stand, and the folder holds none of them. The
 table sets each file beside release 1.3's (section 4), by the first 16 digits.
@@ -188,13 +188,13 @@ table sets each file beside release 1.3's (section 4), by the first 16 digits.
 ==============================  ================  ================  ========
 File                            Release 1.3       Release 1.4       Result
 ==============================  ================  ================  ========
-README.rst                      ece9d97bbf61f544  da2a1113a9a588a4  changed
+README.rst                      ece9d97bbf61f544  ea194691f3935996  changed
 tfm_top/tfm_top.FF.lib          659313a4d1f24697  da3ce98a4127eb6c  changed
 tfm_top/tfm_top.SS.lib          5e1b32f80f4b18cf  669feb7bbd86d663  changed
 tfm_top/tfm_top.TT.lib          728bf0befbc00ca4  0bb20f865d682ed8  changed
 tfm_top/tfm_top.def             3921e5dc4af1adfc  b3a4e654fb19e9e9  changed
 tfm_top/tfm_top.func.sdc        c0a49883db207111  243b42681a47c59d  changed
-tfm_top/tfm_top.gds             fd5d993b7cbb5064  f28b95c525c6433c  changed
+tfm_top/tfm_top.gds             fd5d993b7cbb5064  2c948dbeb69d039a  changed
 tfm_top/tfm_top.lef             af82d70777b459c6  5569bc6431c5d12f  changed
 tfm_top/tfm_top.mask_list.csv   none              3a8fe181dfc8256a  new
 tfm_top/tfm_top.mask_list.rst   none              72811803fdda75b1  new
@@ -210,17 +210,20 @@ differs in the order of its pins alone, with VDD and VSS first, because the chan
 read from its DEF. The DEF, netlist, SPEF and GDS carry the change, and the timing views and mode
 constraints were written again from the changed top, so their values were not compared line by line. The
 mask list gives the GDS layers that differ (Release 1.4: STATUS[5] by a metal-only change, section 6), and
-the spare and revision tables mark the taken spares and bit 0's new driver.
+the spare and revision tables mark the taken spares and bit 0's new driver. A first build of the same
+sources at commit 68339b2 wrote the same checksums but for the GDS, whose stream carries its date, and
+the README, which names the commit. The changed GDS of this build and of a development build read
+335a7db6900c0b6e without their dates; the first build's was not read so.
 
 ::
 
-    da2a1113a9a588a41fe618a40c23436b21f0016b3e35e06f2f5e70ebd7590f33  ./README.rst
+    ea194691f3935996a2875cb7dff1a0dffec9ace80302dd568804b08e82d78034  ./README.rst
     da3ce98a4127eb6cb41dc4da558c283f2d9cac0a8bac11319cb9b5cdb068182f  ./tfm_top/tfm_top.FF.lib
     669feb7bbd86d663b0d4a6dbe609a8cde1feb7480bbf3db3710f9d688fcd1c24  ./tfm_top/tfm_top.SS.lib
     0bb20f865d682ed875e3ba808941fd16eee23ad515b10132ea83acd6946a1b11  ./tfm_top/tfm_top.TT.lib
     b3a4e654fb19e9e9de6fc4bff2e6e9cc12f9561f6e7cd66d99473029fa14ed05  ./tfm_top/tfm_top.def
     243b42681a47c59dc278f36e9c5e2eb569aab0afad68dea40d649fe883cee98b  ./tfm_top/tfm_top.func.sdc
-    f28b95c525c6433cd0c63c3253556f4a59e4c35f401e1fdf33ae22e0894e5b12  ./tfm_top/tfm_top.gds
+    2c948dbeb69d039a4632014f604cf31c4c119d02322255e96366b39901a17cdb  ./tfm_top/tfm_top.gds
     5569bc6431c5d12f4c08c0d4c0e8768551b8135844ded917aaa21f424223b0fb  ./tfm_top/tfm_top.lef
     3a8fe181dfc8256a9e31b61c248b12e3c57de87d0be3a3021b051a6630f1dd26  ./tfm_top/tfm_top.mask_list.csv
     72811803fdda75b106190316d6cd72e27f5764cc72939e044cd78a26aed0beee  ./tfm_top/tfm_top.mask_list.rst

@@ -69,6 +69,7 @@ top K1 (trial)             top    ECO           +31.0    0        +11.0    none 
 top K4 (trial)             top    ECO           +27.4    0        +9.4     none       0      334,794     spares
 top K5 (trial)             top    ECO           +31.2    0        +11.2    none       0      n/r         spares
 top K6                     top    ECO           +25.4    0        +9.6     none       0      334,367     spares
+top M1                     top    metal ECO     +23.7    0        +8.1     none       0      334,367     fabric_reset_seen
 =========================  =====  ============  =======  =======  =======  =========  =====  ==========  =========
 
 The instance count of ``top H8`` was not read before its database was rebuilt as ``top H9``.
@@ -77,7 +78,9 @@ database; its figures are the ECO stage's own, on its extraction. The ``K`` runs
 cells, laid out again from synthesis: ``K1`` left the spare flops' clock pins open, ``K2`` stopped at the
 route stage's gate, ``K3`` kept added islands 4 um inside the logic, and ``slice K4`` is the release. ``top K4`` let the
 pin placer move 423 top pins, ``top K5`` put them back where release 1.1 had them and gave the top 23 grid
-islands (1.76% of its logic), and ``top K6`` is the release. The development sign-off of section 13 read the working tree
+islands (1.76% of its logic), and ``top K6`` is the release. ``top M1`` is ``top K6`` with the metal-only change
+of release 1.4, made on its routed DEF; its figures are those of the change's final stage, which reads
+the start from its DEF and gives ``top K6`` +23.7 ps and +8.1 ps in the same way. The development sign-off of section 13 read the working tree
 as committed in d6053ac and 1c4c40d, with the layouts ``slice K4`` and ``top K4``; the build at 3dad8ab was
 not released, since its hand-off showed the top's pins moved.
 
@@ -106,4 +109,9 @@ make signoff, development   d6053ac  K4         slice PASS, top FAIL (record)   
 make signoff, empty build   3dad8ab  K4         slice PASS, top OPEN (ir, tool:)     13
 make signoff, empty build   5c48486  K4, K6     slice PASS, top OPEN (ir, tool:)     13
 --release, both levels      e2d589f  K4, K6     slice PASS, top FAIL (ir, tool:)     14
+make signoff, empty build   1c9aba1  K4, K6     slice PASS, top OPEN (ir, tool:)     15
+make signoff-r03 --record   9394e94  top M1     top_r03 OPEN (ir, goals, tool:)      15
+make signoff, empty build   03b1c7c  K4, K6     slice PASS, top OPEN (ir, tool:)     15
+make signoff-r03 --record   03b1c7c  top M1     top_r03 OPEN (ir, goals, tool:)      15
+--release, tfm_top_r03      03b1c7c  top M1     top_r03 FAIL (ir, goals, tool:)      16
 ==========================  =======  =========  ===================================  ====================
