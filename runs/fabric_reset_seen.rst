@@ -240,6 +240,14 @@ Check                       Result  Figures
                                     one more shape on M5
 ==========================  ======  ==================================================================
 
+The release run, ``signoff run signoff/tfm_top_r03.toml --release`` on the same build at commit 03b1c7c,
+gave SIGNOFF FAIL with 29 checks passed: the release bars fail every open row, here ``ir`` and ``goals``,
+and ``record`` found the run's 18 figures equal to ``runs/signoff.csv`` (Sign-off report excerpts,
+section 16). CI runs the change's step (``make ci-r03``: the patched bench on the patched RTL, the change
+made again from the start and the spare check on the change record) inside ``make ci``; through
+``.ci/run`` on a clean clone of commit 6f18365 with an empty home folder and nothing else running, the
+whole of it took 24 minutes.
+
 8 Against release 1.3
 =====================
 
