@@ -532,7 +532,9 @@ The limits below are part of the design and are not faults.
 ===  =======================================================  ==============================================
 No.  Limit                                                    Effect
 ===  =======================================================  ==============================================
-1    Rows take 256 cycles only with ``LANES`` = 4             smaller builds run proportionally slower
+1    Rows take 256 cycles only with ``LANES`` = 4             each four-bin word takes ceil(4 / ``LANES``)
+                                                              cycles, so a row takes 512 cycles with 2 or
+                                                              3 lanes
 2    Macro timing views are typical only                      timing through the macros, the slice's
                                                               minimum period and the macro power are
                                                               estimates
@@ -562,7 +564,7 @@ No.  Limit                                                    Effect
 10   One SPEF a level serves every corner                     the platform's extraction rules have one
                                                               process model, so parasitics do not follow
                                                               the corner
-11   Each radix-2 stage halves its result, 1/512 over time    with echoes of about 12 bits the initial state
+11   Each radix-2 stage halves its result, 1/256 over time    with echoes of about 12 bits the initial state
      and 1/64 over element                                    is only a few tens of LSB, so rounding noise is
                                                               a large share of a weak image
 12   The timing views cover ``func`` only                     shift timing is taken from the netlists, the

@@ -174,6 +174,7 @@ edge of ``core_clk`` at which valid and ready are both 1. The image master keeps
 - During core reset.
 - During the zero fill of a short shot.
 - At a packet boundary while the enable is set and the slices are not yet ready for a new shot.
+- In the cycle after a beat with ``ascan_tlast`` = 1 is accepted.
 
 4.2 A-scan beats
 ----------------
@@ -209,8 +210,8 @@ that ``ascan_rx`` has applied from the host queue (section 5.5).
    shot.
 5. A shot closes at its ``ascan_tlast`` or at its beat 2,047, whichever comes first.
 6. A short shot (``ascan_tlast`` on beat b below 2,047) is completed with zero samples for beats b + 1 to
-   2,047. ``ascan_rx`` sends the zeros itself and holds ``ascan_tready`` at 0 while it does. STATUS[2] is
-   set.
+   2,047. ``ascan_rx`` sends the zeros itself, one zero beat a cycle, and holds ``ascan_tready`` at 0 while
+   it does. STATUS[2] is set.
 7. A long shot (no ``ascan_tlast`` on beat 2,047) closes at beat 2,047. Later beats are accepted and
    discarded up to and including ``ascan_tlast``, and STATUS[2] is set. A packet without any
    ``ascan_tlast`` is discarded until a core reset.
@@ -252,8 +253,10 @@ a burst is decoded on its own. Only word transfers are legal (``ahb_hsize`` = 3'
 
 Reads complete without wait states. Every write passes through the host queue, which holds 4 writes, and a
 write waits with ``ahb_hreadyout`` = 0 while the queue is full. The core side applies one write a
-``core_clk`` cycle, except that it stops after a CTRL write until it has acknowledged it, so only writes
-behind a CTRL write can find the queue full. A START_BIN write takes one wait state for its range check.
+``core_clk`` cycle, except that it stops after a CTRL write until it has acknowledged it. An entry is free
+again about five ``fabric_clk`` cycles after its write, so back-to-back writes wait one cycle about every
+fifth write, and writes behind a CTRL write wait until it is acknowledged. A START_BIN write takes one wait
+state for its range check.
 ERROR is the two-cycle response, ``ahb_hreadyout`` = 0 with ``ahb_hresp`` = 1, then ``ahb_hreadyout`` = 1
 with ``ahb_hresp`` = 1. A transfer answered ERROR has no effect on any register, memory, queue entry or held
 table half.
@@ -311,7 +314,9 @@ the next read returns 0. One write can clear any set of the sticky bits. Other b
 Bit  Name           Meaning
 ===  =============  ========================================================================================
 0    enable         the value of the last CTRL write, once the core has acknowledged it and every earlier
-     acknowledged   CTRL write (section 5.5)
+     acknowledged   CTRL write (section 5.5). With no other write queued, STATUS[0] shows a CTRL write's
+                    value in every read whose address phase comes 12 ``fabric_clk`` cycles or more after the
+                    write's data phase
 1    busy           1 while any shot is in capture, in a slice or in the image FIFO, seen through a
                     synchroniser
 2    framing error  sticky, set by a short or long shot (section 4.3), cleared by W1C and by a core reset. A
@@ -325,7 +330,8 @@ Bit  Name           Meaning
                     clear leaves it set
 ===  =============  ========================================================================================
 
-Bits 31 to 6 are reserved and read 0, and so does bit 5 in release 1.3. STATUS[4] tells the host that a
+STATUS[1] and STATUS[2] follow their stream events, and STATUS[3] the data phase of the write that drops a
+half, within 6 ``fabric_clk`` cycles. Bits 31 to 6 are reserved and read 0, and so does bit 5 in release 1.3. STATUS[4] tells the host that a
 reset has cleared the fabric copies of CTRL and the setup registers since the host last cleared the bit, so
 the setup must be written again (section 5.5). It is set in every cycle in which the fabric reset or the
 core reset is in effect on the fabric side. The core reset arrives there through the synchroniser of the

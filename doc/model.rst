@@ -313,7 +313,7 @@ table as signed bits.
      - 30
      -
 
-The scaling of the transforms (1/512 over time, 1/64 over element) keeps
+The scaling of the transforms (1/256 over time, 1/64 over element) keeps
 every bin of a shot in range, at the cost of resolution. An echo of 12-bit
 amplitude gives initial state values of a few tens of LSBs.
 

@@ -30,9 +30,9 @@ layers alone. The revision byte of the ID register is drawn from tie cells that 
 (sections 8.6 and 8.7).
 
 The sizing parameter ``LANES`` is the number of rotation lanes of a slice. Each lane rotates one bin a
-cycle, so a depth row takes 1,024 / ``LANES`` cycles, rounded up. The design uses 4 lanes, which gives 256
-cycles a row and 131,072 cycles for a 512-row shot. The RTL accepts 2 to 4 lanes, and only 4 meets the
-throughput target.
+cycle, and each four-bin word takes ceil(4 / ``LANES``) cycles, so a depth row takes 256 cycles with 4 lanes
+and 512 with 2 or 3. The design uses 4 lanes, which gives 131,072 cycles for a 512-row shot. The RTL accepts
+2 to 4 lanes, and only 4 meets the throughput target.
 
 2 Levels and sizes
 ==================
@@ -110,6 +110,9 @@ Clock           Period              Setup uncertainty  Hold uncertainty  Drives
 ``pass_clk``    2.5 ns (400 MHz)    75 ps              8 ps              the four pass-through register
                                                                          stages
 ==============  ==================  =================  ================  ==================================
+
+The crossings of section 10.5 need 16 ``core_clk`` cycles to last longer than two ``fabric_clk`` cycles.
+Clock ratios that do not meet this are not supported.
 
 ``core_clk`` enters on the south edge below the middle gap, and its tree is built from the centre of the
 channel. Each slice carries its own tree, and its timing views carry that tree's insertion delay. The top
@@ -211,12 +214,13 @@ Work                           Starts                                      Ends
 Depth stepping of shot n       T                                           T + 16,384
 Corner turn of shot n+1        T, when the load buffer is freed            T + 1,024 + L
 Element transform of shot n+1  T + 1,024 + L                               about T + 4,600
-Capture of shot n+2            T + 1,024 + L, when the A-scan RAM is free  T + 3,072 + L at full stream rate
-Time transform of shot n+2     after its capture                           T + 12,572 + L at most
+Capture of shot n+2            T + 1,054, when the A-scan RAM is free      T + 3,102 at full stream rate
+Time transform of shot n+2     after its capture                           T + 12,602 at most
 Corner turn of shot n+2        T + 16,384                                  T + 17,408 + L
+Depth stepping of shot n+1     T + 16,387                                  T + 32,771
 =============================  ==========================================  =================================
 
-The A-scan RAM is thus busy for at most 12,572 + L cycles of each 16,384, and the chain of time transform,
+The A-scan RAM is thus busy for at most 12,602 cycles of each 16,384, and the chain of time transform,
 corner turn and element transform takes at most 14,000 cycles. Back-to-back 64-row shots therefore never
 wait for it, and shorter shots wait only as long as the chain needs.
 
@@ -254,6 +258,10 @@ Row reduction          link register and three adder levels                     
 East margin stage                                                                       1       15,842
 Image FIFO             entry written, output register loaded, beat accepted             3       15,845
 =====================  ===============================================================  ======  ======
+
+With 2 or 3 lanes the rotation of row 0 takes 256 cycles more, and the fill is 16,101 cycles. With gaps in
+the stream the later stages keep their counts, so the first image beat comes 13,798 cycles after the shot's
+last beat (14,054 with 2 or 3 lanes).
 
 The A-scan beat order is time-major. Beat b carries sample b / 4 (rounded down) of elements 16 (b mod 4) to
 16 (b mod 4) + 15. Slice s owns elements 8s to 8s + 7 and processed frequencies 16s to 16s + 15.
@@ -851,7 +859,8 @@ own drop from the slice's sign-off run.
 Every slice port is registered at the slice boundary, so no top path ends inside a slice's logic. Of the 714
 ps period, the slice keeps at most 30% (214 ps) between a port and its register, and the top has at least
 70% (500 ps) between its register and the slice port. The slice's SDC sets input and output delays of 500 ps
-on every port except the clock. Because the top clocks each slice's clock pin early by the slice's insertion
+on every port except the clock and the scan ports, which carry data in shift mode only and get 50 ps in
+``func``. Because the top clocks each slice's clock pin early by the slice's insertion
 delay (section 3.1), the split holds at the slow and the fast corner.
 
 10.2 Top ports
@@ -1029,7 +1038,7 @@ from the tie cells of section 8.7. The testbench of release 1.4 is this one with
 of it. It requires 0 in bits 31 to 6, bits 4 and 5 as its record gives them, and ID 0x54464D03, and its
 reset runs require STATUS[5] to read 0 after a core reset alone. A crossbar assertion fails any run in which
 one receiver gets words from two senders in the same cycle. Each run loads only the tables it uses, because
-a full table load takes 24,576 host writes, about 115,000 core cycles. All runs together must finish in 40
+a full table load takes 24,576 host writes, about 140,000 core cycles. All runs together must finish in 40
 seconds in Verilator.
 
 The testbench runs are listed below.

@@ -25,8 +25,7 @@ sdc  = ["constraints/tfm_slice.shift.sdc"]
 # ----------------------------------------------------------------------------
 # Every functional slice port is registered at the boundary. The slice keeps
 # at most 30% of the period and the top at least 70%, so the outside delay is
-# 70% of it. The scan ports carry data in shift mode only and have no
-# functional budget.
+# 70% of it. The scan ports have their own budget below.
 [[timing.port]]
 name      = ["core_rst_n", "ascan_*", "ctl_*", "ct_*", "cfg_*", "row_*", "sts_*"]
 modes     = ["func"]

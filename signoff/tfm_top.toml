@@ -94,7 +94,7 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 [[allow]]
 what   = "constant_output"
 names  = ["ahb_hrdata[12]", "ahb_hrdata[13]", "ahb_hrdata[15]", "ahb_hrdata[16]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
-reason = "no register defines these read bits: the configuration registers end at bit 9, and the ID register reads 0x54464D01, which is 0 in each of them"
+reason = "no register defines these read bits: the configuration registers end at bit 9, and the ID register's block code 0x54464D in bits 31 to 8 is 0 in each of them; the revision byte lies below them, so they are 0 in every revision"
 
 [[allow]]
 what   = "unread_input"
