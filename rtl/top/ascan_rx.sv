@@ -37,7 +37,9 @@ module ascan_rx (
   logic [255:0] beat_data;
   logic         beat_last;
   logic         beat_full;
+  logic         beat_enable;
   logic         enable_q;
+  logic         enable_lag;
   logic         slices_ready_q;
   logic         in_packet;
   logic         packet_shot;
@@ -63,10 +65,13 @@ module ascan_rx (
   logic         group_done;
 
   // A first beat waits while a fill runs or while enabled with the slices
-  // not ready. Every other beat is taken in the cycle it arrives.
-  assign can_start       = enable_q & slices_ready_q & ~shot_active;
-  assign take            = beat_full & ~filling & (in_packet | ~enable_q | can_start);
-  assign start           = take & ~in_packet & enable_q;
+  // not ready. Every other beat is taken in the cycle it arrives. A beat is
+  // judged by the enable that raised its ready, which is captured with it: a
+  // change of the enable in the cycle of acceptance would otherwise hold a
+  // first beat that ready let in, and stall the packet after that beat.
+  assign can_start       = beat_enable & slices_ready_q & ~shot_active;
+  assign take            = beat_full & ~filling & (in_packet | ~beat_enable | can_start);
+  assign start           = take & ~in_packet & beat_enable;
   assign store           = (take & (start | (in_packet & packet_shot))) | filling;
   assign store_data      = filling ? '0 : beat_data;
   assign store_last_beat = store & (beat_count == LAST_BEAT);
@@ -133,8 +138,9 @@ module ascan_rx (
 
   always_ff @(posedge clk) begin
     if (ready_q) begin
-      beat_data <= ascan_tdata;
-      beat_last <= ascan_tlast;
+      beat_data   <= ascan_tdata;
+      beat_last   <= ascan_tlast;
+      beat_enable <= enable_q;
     end
   end
 
@@ -161,7 +167,7 @@ module ascan_rx (
       filling        <= filling_next;
 
       if (take & ~in_packet) begin
-        packet_shot <= enable_q;
+        packet_shot <= beat_enable;
       end
       if (long_end) begin
         packet_shot <= 1'b0;
@@ -241,14 +247,17 @@ module ascan_rx (
   // --------------------------------------------------------------------------
   // Status
   // --------------------------------------------------------------------------
-  // The echo lags the enable by one cycle, so that busy already covers a shot
-  // that the old enable value started when the new value is echoed.
+  // A beat is judged one cycle after the enable that it carries, so the echo
+  // lags that enable by two cycles. Busy then already covers a shot that the
+  // old enable value started when the new value is echoed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      enable_lag  <= 1'b0;
       enable_echo <= 1'b0;
       busy        <= 1'b0;
     end else begin
-      enable_echo <= enable_q;
+      enable_lag  <= enable_q;
+      enable_echo <= enable_lag;
       busy        <= shot_active | link_valid;
     end
   end

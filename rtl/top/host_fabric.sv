@@ -35,7 +35,7 @@ module host_fabric (
   // ID: the block's code in the upper bytes, the revision in the lowest,
   // drawn from the revision wrapper's tie cells.
   localparam logic [23:0] ID_CODE       = 24'h54464D;
-  localparam logic [7:0]  ID_REVISION   = 8'h02;
+  localparam logic [7:0]  ID_REVISION   = 8'h03;
   localparam logic [7:0]  MAX_START_BIN = 8'd128;
 
   // --------------------------------------------------------------------------
@@ -156,20 +156,25 @@ module host_fabric (
   assign writable = is_ctrl | is_status | ((is_setup | is_memory) & ~locked);
   assign bad      = ~accepting | ~aligned | (ahb_hwrite ? ~writable : ~readable);
 
+  // A write that finds the queue closed gives the first ERROR cycle itself.
+  logic error_first;
+
+  assign error_first   = (phase == PHASE_ERROR1) | ((phase == PHASE_WRITE) & ~accepting);
   assign ahb_hreadyout = (phase == PHASE_IDLE) | (phase == PHASE_ERROR2)
                        | ((phase == PHASE_WRITE) & accepting & ~full);
-  assign ahb_hresp     = (phase == PHASE_ERROR1) | (phase == PHASE_ERROR2)
-                       | ((phase == PHASE_WRITE) & ~accepting);
+  assign ahb_hresp     = error_first | (phase == PHASE_ERROR2);
   assign push          = (phase == PHASE_WRITE) & accepting & ~full;
   assign push_data     = {data_addr, ahb_hwdata};
 
   // A master that leaves reset before the synchroniser releases this side
-  // gets ERROR, not a transfer that is silently dropped.
+  // gets ERROR, not a transfer that is silently dropped. Every first ERROR
+  // cycle, including a write refused by a closed queue, is followed by the
+  // second when the reset arrives, so the master never sees a cut ERROR.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_ctrl <= 1'b0;
       read_sel  <= '0;
-      if (phase == PHASE_ERROR1) begin
+      if (error_first) begin
         phase <= PHASE_ERROR2;
       end else if (ahb_hreadyout & transfer) begin
         phase <= PHASE_ERROR1;
@@ -300,6 +305,27 @@ module host_fabric (
   end
 
   // --------------------------------------------------------------------------
+  // Fabric reset seen (STATUS[5])
+  // --------------------------------------------------------------------------
+  // Set in every cycle in which the synchronised fabric reset is low; the
+  // core reset alone leaves it, so a host that cleared STATUS[5:4] tells a
+  // core reset alone by STATUS[4] = 1 with STATUS[5] = 0. Cleared by a write
+  // of 1 to STATUS[5] at the write's data phase; a fabric reset in the same
+  // cycle wins. Power-up passes through the fabric reset, which sets it.
+  logic fabric_seen;
+  logic clear_fabric_seen;
+
+  assign clear_fabric_seen = push_reg & (push_index == 3'd1) & ahb_hwdata[5];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fabric_seen <= 1'b1;
+    end else if (clear_fabric_seen) begin
+      fabric_seen <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Revision byte
   // --------------------------------------------------------------------------
   logic [7:0] revision_byte;
@@ -314,7 +340,8 @@ module host_fabric (
   always_comb begin
     case (read_sel)
       3'd1:    ahb_hrdata = {31'd0, enable_copy};
-      3'd2:    ahb_hrdata = {27'd0, reset_seen, dropped_sync, framing_sync, busy_sync, ack_enable};
+      3'd2:    ahb_hrdata = {26'd0, fabric_seen, reset_seen, dropped_sync, framing_sync, busy_sync,
+                             ack_enable};
       3'd3:    ahb_hrdata = {24'd0, start_bin_copy};
       3'd4:    ahb_hrdata = {23'd0, rows_copy};
       3'd5:    ahb_hrdata = {22'd0, layer1_copy};
