@@ -115,13 +115,19 @@ module ascan_rx (
   // Ready is registered, so it is raised only when a beat arriving next cycle
   // will be taken in that cycle. The input register then never overflows.
   // Ready also drops for one cycle after every tlast, because whether the
-  // next packet may start is known only once the tlast beat is in.
+  // next packet may start is known only once the tlast beat is in. A beat
+  // accepted now without tlast makes the next one part of its packet, so the
+  // boundary rule is not applied to it; a first beat still on its way to the
+  // input register would otherwise drop ready inside its own packet when the
+  // enable rises with it.
+  logic beat_in;
   logic last_in;
 
   assign hold_next          = beat_full & ~take;
   assign first_blocked_next = ~in_packet_next
                             & (filling_next | (enable_in & ~(slices_ready_in & ~shot_active_next)));
-  assign last_in            = ready_q & ascan_tvalid & ascan_tlast;
+  assign beat_in            = ready_q & ascan_tvalid;
+  assign last_in            = beat_in & ascan_tlast;
 
   // --------------------------------------------------------------------------
   // Stream input
@@ -131,8 +137,8 @@ module ascan_rx (
       ready_q   <= 1'b0;
       beat_full <= 1'b0;
     end else begin
-      ready_q   <= ~hold_next & ~first_blocked_next & ~last_in;
-      beat_full <= (ready_q & ascan_tvalid) | hold_next;
+      ready_q   <= ~hold_next & ~last_in & (beat_in | ~first_blocked_next);
+      beat_full <= beat_in | hold_next;
     end
   end
 
