@@ -185,9 +185,9 @@ include flow/measure.mk
 include tools/equiv.mk
 
 # ----------------------------------------------------------------------------
-# Release 1.4 metal-only change of the top
+# Release testbench
 # ----------------------------------------------------------------------------
-include eco/fabric_reset_seen.mk
+include flow/bench.mk
 
 # The final netlists of both levels, without taps and fillers, are written
 # by their final stages.

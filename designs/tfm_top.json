@@ -80,19 +80,19 @@
   "bench": {
     "top": "tfm_tb",
     "files": [
-      "tb/ahb_checker.sv",
-      "tb/ahb_master.sv",
-      "tb/ascan_driver.sv",
-      "tb/axis_checker.sv",
-      "tb/image_monitor.sv",
-      "tb/pass_checker.sv",
-      "tb/pass_dma.sv",
-      "tb/pass_frontend.sv",
-      "tb/tfm_tb.sv"
+      "build/bench/src/tb/ahb_checker.sv",
+      "build/bench/src/tb/ahb_master.sv",
+      "build/bench/src/tb/ascan_driver.sv",
+      "build/bench/src/tb/axis_checker.sv",
+      "build/bench/src/tb/image_monitor.sv",
+      "build/bench/src/tb/pass_checker.sv",
+      "build/bench/src/tb/pass_dma.sv",
+      "build/bench/src/tb/pass_frontend.sv",
+      "build/bench/src/tb/tfm_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/bench/src/tests/cases"
     ],
     "seconds": 30,
     "plusargs": [

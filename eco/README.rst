@@ -246,3 +246,15 @@ Pruning removes every via and wire end on a pin that a spare took over, then eve
 no remaining pin, and a segment that keeps only part of its length is drawn again over that part. It stops
 with an error when the rest of the wire no longer joins every remaining pin. Antenna repair is off in the
 scratch session, because it would add diode cells, so the sign-off's antenna check judges the result.
+
+9 Change of release 1.4
+=======================
+
+The metal-only change of release 1.4 (STATUS[5] fabric reset seen and ID 0x54464D03 on release 1.3's routed
+top) keeps its files in this folder: the make include ``fabric_reset_seen.mk`` with its hand-off include
+``fabric_reset_seen_handoff.mk``, and in ``fabric_reset_seen/`` the RTL and bench patches, the change
+record, the scripts of each step, and the sign-off configuration ``tfm_top_r03.toml`` with its design file
+``tfm_top_r03.json``. Release 1.5 holds the change in its RTL and lays the top out again from synthesis, so
+the patches no longer apply and the Makefile and CI no longer include these files. They run at commit
+6ebe880, where ``make signoff`` and then ``make signoff-r03`` rebuild release 1.4, and the record Release
+1.4: STATUS[5] by a metal-only change gives the result.

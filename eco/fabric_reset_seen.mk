@@ -5,7 +5,8 @@
 # release 1.3 in M1 to M4 and V1 to V3 alone. rtl/, tb/ and tests/cases/
 # stay those of release 1.3, so make signoff still builds its base layer;
 # the patches in eco/fabric_reset_seen are applied to copies under
-# $(R03_SRC). Stages are named r03-*.
+# $(R03_SRC). Stages are named r03-*. This include runs at commit 6ebe880,
+# whose Makefile includes it; release 1.5 holds the change in its RTL.
 
 R03_NAME   := fabric_reset_seen
 R03_PATCH  := eco/$(R03_NAME)
@@ -185,6 +186,53 @@ test-cells-r03:
 
 .PHONY: r03-check-flat-timing r03-check-top-drop r03-check-clocks r03-scan-top r03-sim-xcheck \
         r03-check-cells test-cells-r03
+
+# ----------------------------------------------------------------------------
+# Spare and mask checks of the changed top
+# ----------------------------------------------------------------------------
+# The changed top of release 1.4 against its change record and its start,
+# the routed top of release 1.3. The check must refuse a copy of the record
+# without one row, naming that spare, and then pass the whole record. The
+# ties keep their names of release 1.3, which the patched synthesis
+# renumbers, so the bits are paired by the base netlist.
+R03_SPARES_DEF  ?= $(R03_DIR)/final.def
+R03_SPARES_DROP ?= spare_h3_or2
+R03_SPARES_TEST := $(CHECKS_DIR)/spares_r03
+CHECK_SPARES_R03 = $(PYTHON) flow/check_spares.py --level top --platform $(PLATFORM_DIR) \
+                   --netlist $(TOP_DIR)/synth.v --block-lef $(SLICE_LEF) --start $(TOP_DIR)/final.def \
+                   --def $(R03_SPARES_DEF)
+
+test-spares-r03: CHECKS_TEST := $(R03_SPARES_TEST)
+test-spares-r03:
+	rm -rf $(R03_SPARES_TEST)
+	mkdir -p $(R03_SPARES_TEST)
+	grep -v '^$(R03_SPARES_DROP),' $(R03_RECORD) > $(R03_SPARES_TEST)/change.csv; \
+	  dropped=$$(( $$(wc -l < $(R03_RECORD)) - $$(wc -l < $(R03_SPARES_TEST)/change.csv) )); \
+	  if [ $$dropped -ne 1 ]; then echo "FAIL $(R03_RECORD) has $$dropped rows of $(R03_SPARES_DROP)"; exit 1; fi
+	@$(call expect_failure,spares_r03_short_record,$(R03_SPARES_DROP) no longer looks untouched and is not in the change record,\
+	  $(CHECK_SPARES_R03) --change-record $(R03_SPARES_TEST)/change.csv)
+	$(CHECK_SPARES_R03) --change-record $(R03_RECORD)
+
+.PHONY: test-spares-r03
+
+# Layers of the changed top's GDS against those of release 1.3. Only the
+# layers of the change may differ. The bad copy has one square more on M5.
+MASK_LAYERS := M1 V1 M2 V2 M3 V3 M4
+MASK_TEST   := $(CHECKS_DIR)/mask_list
+MASK_LIST    = $(PYTHON) flow/mask_list.py --platform $(PLATFORM_DIR) --base $(TOP_DIR)/final.gds \
+               --base-release 1.3 --changed-release 1.4 --layers $(MASK_LAYERS) --threads $(THREADS)
+
+test-mask-list: CHECKS_TEST := $(MASK_TEST)
+test-mask-list:
+	rm -rf $(MASK_TEST)
+	mkdir -p $(MASK_TEST)
+	$(PYTHON) flow/mask_list.py --platform $(PLATFORM_DIR) --changed $(R03_DIR)/final.gds --add-shape M5 \
+	  --out $(MASK_TEST)/extra_m5.gds
+	@$(call expect_failure,mask_list_extra_m5,M5 (50/0) differs and may not change,\
+	  $(MASK_LIST) --changed $(MASK_TEST)/extra_m5.gds --csv $(MASK_TEST)/extra_m5.csv --rst $(MASK_TEST)/extra_m5.rst)
+	$(MASK_LIST) --changed $(R03_DIR)/final.gds --csv $(MASK_TEST)/mask_list.csv --rst $(MASK_TEST)/mask_list.rst
+
+.PHONY: test-mask-list
 
 # ----------------------------------------------------------------------------
 # Sign-off of the changed top

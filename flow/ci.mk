@@ -17,7 +17,7 @@ ci-model:
 
 CI_JOBS   ?= 12
 
-ci-bench-%:
+ci-bench-%: bench-src
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/$*.ci
 
 # ----------------------------------------------------------------------------
@@ -41,7 +41,7 @@ ci-flow-top: ci-flow-slice gds-top
 	$(MAKE) test-spares SPARES_LEVEL=top SPARES_DEF=$(TOP_DIR)/placed.def SPARES_NETLIST=$(TOP_DIR)/synth.v
 
 # Coverage of the RTL by the bench at each level
-ci-coverage-%:
+ci-coverage-%: bench-src
 	$(SIGNOFF) run signoff/$*.toml --only coverage -j $(CI_JOBS) --out $(CI_OUT)/$*.coverage
 
 ci-checks: test-flow
@@ -69,7 +69,7 @@ ci-levels: ci-flow-top
 # Whole CI
 # ----------------------------------------------------------------------------
 ci: ci-lock ci-model ci-bench-tfm_top ci-bench-tfm_slice ci-coverage-tfm_top ci-coverage-tfm_slice \
-    ci-flow-slice ci-flow-top ci-equiv ci-scan ci-levels ci-checks ci-r03
+    ci-flow-slice ci-flow-top ci-equiv ci-scan ci-levels ci-checks
 	@echo "CI: every step passed"
 
 .PHONY: ci ci-lock ci-model ci-flow-slice ci-flow-top ci-equiv ci-scan ci-levels ci-checks
@@ -87,7 +87,7 @@ OWN_CHECKS     := check-floorplan check-top-floorplan check-withdrawn sim-xcheck
                   check-flat-timing check-slvt-share check-clocks check-top-drop check-ir-split
 OWN_CHECKS_LOG := $(CI_OUT)/own_checks.txt
 
-signoff: gds-slice views-slice gds-top
+signoff: bench-src gds-slice views-slice gds-top
 	mkdir -p $(CI_OUT)
 	status=0; \
 	for level in $(CI_LEVELS); do \

@@ -7,6 +7,8 @@
 # the bench are the patched copies that make r03-src writes, and the
 # reference netlist is the patched RTL synthesised with the release
 # settings.
+# It runs at commit 6ebe880 as signoff/tfm_top_r03.toml, with its design
+# file in designs/ (eco/README.rst, section 9).
 name     = "tfm_top_r03"
 include  = ["signoff/tfm_top.limits.toml", "signoff/tfm_top.sources.toml"]
 design   = "designs/tfm_top_r03.json"
