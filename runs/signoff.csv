@@ -30,19 +30,3 @@ tfm_top,setup_slack_ns,0.033454
 tfm_top,synth_cells,21195
 tfm_top,timed_endpoints,34524
 tfm_top,wire_length_um,1.08198e+06
-tfm_top_r03,bench_cycles,64811
-tfm_top_r03,bench_fill_cycles,15845
-tfm_top_r03,bench_row_cycles,256
-tfm_top_r03,cell_area_um2,6053.32
-tfm_top_r03,core_area_um2,319360
-tfm_top_r03,die_area_um2,319360
-tfm_top_r03,excepted_endpoints,370
-tfm_top_r03,exceptions,15
-tfm_top_r03,hold_slack_ns,0.00958
-tfm_top_r03,max_delays_ns,0.714
-tfm_top_r03,period_ns,0.714
-tfm_top_r03,power_mw,1069.59
-tfm_top_r03,setup_slack_ns,0.033454
-tfm_top_r03,synth_cells,21003
-tfm_top_r03,timed_endpoints,34526
-tfm_top_r03,wire_length_um,1.08207e+06
