@@ -514,12 +514,14 @@ foreach inst $pass_registers {
 # Four islands at the host registers and a 9 x 3 grid over the channel, the
 # margins and the gaps, where the top's own logic stands. A box takes an
 # island once it holds 200 cells, so the sparse gap boxes don't push the
-# spares over the plan's share of about 1%. Each revision tie
+# spares over the plan's share of about 1%. Which boxes reach 200 follows
+# the placement, so islands are then added until every placed logic cell
+# lies within 120 um of one, the spare check's bound. Each revision tie
 # gets its opposite beside it. They come after the stitch, so no chain takes
 # a spare flop.
 source flow/spares.tcl
 spares::place_at_registers h 4 u_host_if/* 20.0
-spares::place_grid 9 3 200 0 {}
+spares::place_grid 9 3 200 120.0 {}
 spares::tie_pairs *u_revision/* [spares::revision_bits $results/synth.v]
 spares::hold
 
