@@ -23,7 +23,8 @@ and regroups the scan chains by clock leaf (Hold and clock-latency recovery).
 Release 1.3 lays both levels out again from synthesis, with the outline, pins, floorplan, power grid,
 clocks, constraints and locked limits of release 1.1, and adds the spare cells of section 9. The measured
 figures of these notes were not taken again on its layouts and belong to the runs named with them. The
-figures of its release build are kept in its run records.
+figures of its release build are kept in its run records. Release 1.5 lays the top out again from
+synthesis in the same way, with the slice of release 1.3 unchanged.
 
 2 Hand-off views
 ================
@@ -379,15 +380,14 @@ Ports         Chains  Domain          Flops                          Inverting c
 ============  ======  ==============  =============================  ==================================
 0 to 95       96      ``core_clk``    724 or 725 a chain, chain j    the 725-flop chains, j = 1, 4, 7
                                       of slice s on port 12s + j     and 10 of each slice
-96 to 102     7       ``core_clk``    908 or 909 a chain, 6,361 in   the 909-flop chains, on ports 96,
-                                      all                            97, 99, 100 and 101
-103           1       ``fabric_clk``  302                            none
+96 to 102     7       ``core_clk``    909 a chain, 6,363 in all      every one
+103           1       ``fabric_clk``  304                            none
 104 and 105   2       ``pass_clk``    515 a chain, 1,030 in all      both
 ============  ======  ==============  =============================  ==================================
 
 Every flop of a chain inverts the data, because the ASAP7 scan flop has only an inverting output, so a chain
-of odd length returns each bit inverted, L shift cycles after it entered. The chain lengths are those of
-runs ``slice F2`` and ``top F2``. The top's chains are stitched by location after placement, so the split of
+of odd length returns each bit inverted, L shift cycles after it entered. The slice's chain lengths are
+those of run ``slice F2``, and the top's those of release 1.5, run ``top N1``. The top's chains are stitched by location after placement, so the split of
 its ``core_clk`` flops over ports 96 to 102 comes with its layout. A chain holds at most 1,000
 flops of one clock domain and never ends on the first stage of a synchroniser. The macros are not on the
 chains, and the block has no memory BIST. Neither are the spare flops (section 9.1), whose SI and SE are
@@ -419,7 +419,8 @@ slice  ``g00`` and on  on a 5 x 4 grid over the logic, with more added until eve
 top    ``h1`` to       at the host registers (``u_host_if``)
        ``h4``
 top    ``g00`` and on  on a 9 x 3 grid of boxes of 89 x 133 um over the channel, the gaps and the
-                       margins
+                       margins, with more added until every logic cell lies within 120 um of an
+                       island
 =====  ==============  ==========================================================================
 
 The revision spares of the top (section 9.4) belong to no island, and no change takes them for logic.
@@ -490,16 +491,18 @@ A new revision byte is set as follows.
    testbench requires to the new byte, so that the equivalence check and the testbench agree with the
    layout.
 
-Revision 0x03, for example, changes bit 0 alone, whose net moves from its TIELOx1 to ``spare_rev0_tiehi``.
-The revision table of the changed layout then shows ``spare`` as the driver of bit 0.
+On release 1.3's layout, revision 0x03 changed bit 0 alone, whose net moved from its TIELOx1 to
+``spare_rev0_tiehi``, and the revision table of the changed layout showed ``spare`` as the driver of bit 0.
+Release 1.5 synthesises 0x03, so its table shows ``tie`` for every bit.
 
 9.5 Change of release 1.4
 -------------------------
 
-Release 1.4 adds STATUS[5] (fabric reset seen) and moves ID to 0x54464D03 on release 1.3's routed top, in
-M1 to M4 and V1 to V3 alone. It takes seven spares of island ``h3`` (a scan flop, AND4, AND2, NOR2, OR2,
-INV and AO21) and moves bit 0 of the revision byte to ``spare_rev0_tiehi``. The procedure was run as
-``make r03-gds`` in the steps below. The times are those of run ``top M1``, the release build, with 8
+Release 1.4 added STATUS[5] (fabric reset seen) and moved ID to 0x54464D03 on release 1.3's routed top, in
+M1 to M4 and V1 to V3 alone. It took seven spares of island ``h3`` (a scan flop, AND4, AND2, NOR2, OR2,
+INV and AO21) and moved bit 0 of the revision byte to ``spare_rev0_tiehi``. The procedure runs as ``make
+r03-gds`` at commit 6ebe880, in the steps below. Release 1.5 holds the change in its RTL, so its top no
+longer takes these spares. The times are those of run ``top M1``, the release build, with 8
 threads.
 
 ====  ==================================================================  ==========================
@@ -544,7 +547,7 @@ No.  Limit                                                    Effect
      release 1.3 STATUS[4] does not tell which reset set it   ``fabric_clk`` cycles after the later of the
                                                               core and fabric resets rises, and then
                                                               STATUS[4] = 1 until it writes 1 to clear it.
-                                                              In release 1.4 STATUS[5] tells a fabric reset
+                                                              From release 1.4 STATUS[5] tells a fabric reset
                                                               from a core reset alone (Interface, section
                                                               5.3). After the host has cleared both bits,
                                                               STATUS[4] = 1 with STATUS[5] = 0 shows a core
@@ -569,7 +572,7 @@ No.  Limit                                                    Effect
                                                               a large share of a weak image
 12   The timing views cover ``func`` only                     shift timing is taken from the netlists, the
                                                               SPEF and the ``shift`` SDC
-13   The top's spare islands reach only as far as its grid    a top cell can stand up to 86 um from the
+13   The top's spare islands reach only as far as its grid    a top cell can stand up to 88 um from the
      boxes                                                    nearest island, against 26.1 um in the slice,
                                                               so a change at the top can need long wires or
                                                               cells from more than one island. Reaching

@@ -274,7 +274,7 @@ reset sets, so STATUS and ID have a reset value for each release.
 Address             Name        Access  Reset                Fields
 ==================  ==========  ======  ===================  ===================================================
 0x00000             CTRL        RW      0                    [0] enable
-0x00004             STATUS      R, W1C  0x10, and 0x30 in    section 5.3
+0x00004             STATUS      R, W1C  0x10, and 0x30 from  section 5.3
                                         release 1.4
 0x00008             START_BIN   RW      0                    [7:0] first processed bin, 0 to 128, a larger value
                                                              answers ERROR
@@ -282,7 +282,7 @@ Address             Name        Access  Reset                Fields
 0x00010             LAYER1_ROW  RW      0                    [9:0] first row of layer 1
 0x00014             LAYER2_ROW  RW      0                    [9:0] first row of layer 2
 0x0001C             ID          R       0x54464D02, and      [31:8] block code 0x54464D, [7:0] revision byte
-                                        0x54464D03 in
+                                        0x54464D03 from
                                         release 1.4
 0x20000 to 0x203FC  TWIDDLE     W       none                 entry k = addr[9:2], written to every slice
 0x40000 to 0x5FFFC  TABLE       W       none                 slice addr[16:14], layer addr[13:12], index i =
@@ -300,14 +300,16 @@ are not cleared by any reset and must be loaded after power-up.
 ID is a constant. Its revision byte reads 0x02 in release 1.3 and is drawn from one tie cell a bit, which
 a change in the metal layers alone can swap for the opposite tie beside it (Specification, section 8.7). A
 later layout of the same base layers can therefore read another revision byte, while bits 31:8 stay
-0x54464D. Release 1.4 is such a layout, and its revision byte reads 0x03.
+0x54464D. Release 1.4 is such a layout, and its revision byte reads 0x03. Release 1.5 is laid out again
+from synthesis with the registers of release 1.4, and its revision byte also reads 0x03, so ID does not
+tell it from release 1.4.
 
 5.3 STATUS
 ----------
 
 The fields of STATUS are given below. The sticky bits 2 and 3 are held in the core domain, so a write of 1
 clears them once it has passed the host queue, and a read right after that write may still return 1. Bit 4,
-and bit 5 of release 1.4, are held on the fabric side and clear at the data phase of the write itself, so
+and bit 5 from release 1.4, are held on the fabric side and clear at the data phase of the write itself, so
 the next read returns 0. One write can clear any set of the sticky bits. Other bits ignore writes.
 
 ===  =============  ========================================================================================
@@ -325,7 +327,7 @@ Bit  Name           Meaning
      dropped        core reset
 4    reset seen     sticky, set by a core reset and by a fabric reset, cleared by W1C. 1 after power-up. A
                     reset that takes effect in the cycle of the clear leaves it set
-5    fabric reset   release 1.4 only. Sticky, set by a fabric reset, cleared by W1C. 1 after power-up. A core
+5    fabric reset   from release 1.4. Sticky, set by a fabric reset, cleared by W1C. 1 after power-up. A core
      seen           reset alone leaves it unchanged, and a fabric reset that takes effect in the cycle of the
                     clear leaves it set
 ===  =============  ========================================================================================
@@ -339,7 +341,7 @@ core's alive flag, the same path that closes the host queue (Specification, sect
 answers ERROR while either reset is in effect and until the queue has opened again (section 5.4, case 1), so
 the first transfer answered OKAY after a reset reads the bit as 1. ``pass_rst_n`` does not touch it.
 
-STATUS[5] of release 1.4 is set in every ``fabric_clk`` cycle in which the synchronised fabric reset is low,
+STATUS[5] is set in every ``fabric_clk`` cycle in which the synchronised fabric reset is low,
 and the core reset does not touch it. A host that has cleared both bits, for example by one write of 0x30,
 therefore tells a core reset alone by STATUS[4] = 1 with STATUS[5] = 0. STATUS[5] = 1 shows a fabric reset,
 with or without a core reset. The table below gives both bits at the first transfer answered OKAY after
@@ -347,7 +349,7 @@ each reset. For every reset but power-up the host is taken to have cleared both 
 
 ========================  ==============================================================  =============
 Reset                     STATUS[4]                                                       STATUS[5]
-                                                                                          (release 1.4)
+                                                                                          (release 1.4 on)
 ========================  ==============================================================  =============
 Power-up                  1, since power-up passes through the fabric reset               1
 ``core_rst_n`` alone      1, set from within 4 ``fabric_clk`` cycles after the core       0
@@ -432,7 +434,7 @@ Address                       Read data
 CTRL and the setup registers  the fabric copy, which changes at the data phase of a write, before the core
                               applies it
 STATUS                        the fields of section 5.3
-ID                            0x54464D02 in release 1.3 and 0x54464D03 in release 1.4, the revision byte in
+ID                            0x54464D02 in release 1.3 and 0x54464D03 from release 1.4, the revision byte in
                               bits 7:0 (section 5.2)
 TWIDDLE, TABLE, TABLE_ALL     0, with OKAY
 ============================  ============================================================================
@@ -482,13 +484,13 @@ Reset                   While in reset                     After release
                         in progress is cut without         accepted beat starts a packet. CTRL, STATUS[3:0]
                         ``image_tlast`` and not            and the setup registers read 0 and STATUS[4] reads
                         continued. Every AHB-Lite          1, while the slices keep their setup values until
-                        transfer answers ERROR. Writes in  they are written again. STATUS[5] of release 1.4
-                        the host queue are discarded       keeps its value. AHB-Lite transfers answer OKAY
+                        transfer answers ERROR. Writes in  they are written again. STATUS[5] keeps its
+                        the host queue are discarded       value. AHB-Lite transfers answer OKAY
                                                            again within 10 ``fabric_clk`` cycles after
                                                            ``core_rst_n`` rises
 ``fabric_rst_n`` alone  Every AHB-Lite transfer answers    CTRL, STATUS[0] and the setup registers read 0 and
-                        ERROR. The core's applied enable   STATUS[4] reads 1, and so does STATUS[5] of
-                        is cleared, so no new shot         release 1.4, while the slices keep their setup
+                        ERROR. The core's applied enable   STATUS[4] reads 1, and so does STATUS[5],
+                        is cleared, so no new shot         while the slices keep their setup
                         starts. A shot in flight           values until they are written again. STATUS[2]
                         completes and its rows are sent.   and STATUS[3] keep their values. Transfers answer
                         Packets are accepted and           OKAY within 10 ``fabric_clk`` cycles after

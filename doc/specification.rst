@@ -131,7 +131,7 @@ reset may be asserted at any time, alone or with the others, and the resets may 
 The table below gives what each reset does when it is asserted alone, and its minimum low time. SRAM
 contents (state, tables, twiddles) and the setup registers in the slices are cleared by no reset. The fabric
 copies of the setup registers read 0 after either reset, so the host writes the setup again after any reset.
-Either reset also sets STATUS[4] (reset seen), which tells the host so (Interface, section 5.3). In release
+Either reset also sets STATUS[4] (reset seen), which tells the host so (Interface, section 5.3). From release
 1.4 the fabric reset also sets STATUS[5] (fabric reset seen), which the core reset leaves unchanged, so the
 host can tell a core reset alone from a fabric reset.
 
@@ -140,8 +140,8 @@ Reset             Minimum low time  Clears                                Keeps
 ================  ================  ====================================  ==================================
 ``core_rst_n``    8 ``fabric_clk``  the shot state of every slice,        the setup registers and slice
                   cycles (26.7 ns)  ``ascan_rx`` framing and its applied  index in the slices, memory
-                                    enable, ``shot_ctrl``, the crossbar,  contents, and STATUS[5] of
-                                    ``row_reduce``, the image FIFO, both  release 1.4
+                                    enable, ``shot_ctrl``, the crossbar,  contents, and STATUS[5]
+                                    ``row_reduce``, the image FIFO, both
                                     sides of the host queue, the held
                                     table half, STATUS[2] and STATUS[3],
                                     and the fabric copies of CTRL and
@@ -151,8 +151,7 @@ Reset             Minimum low time  Clears                                Keeps
                                     registers, the held table half, both  memory contents. A shot in flight
                                     sides of the host queue, and the      completes and its rows are sent
                                     enable applied by ``ascan_rx``. Sets
-                                    STATUS[4], and in release 1.4
-                                    STATUS[5]
+                                    STATUS[4] and STATUS[5]
 ``pass_rst_n``    4 ``pass_clk``    the four pass-through stages, so      everything else
                   cycles (10 ns)    valid and credit are 0
 ================  ================  ====================================  ==================================
@@ -730,11 +729,12 @@ cell area. The slice's starting utilisation counts the synthesised netlist and s
 Islands are named by where they stand. The ``g<NN>`` islands lie on a grid over the logic, ``c<N>`` at the
 slice's control registers (``u_ctrl``) and ``h<N>`` at the top's host registers (``u_host_if``). Each grid
 box that holds at least 50 logic cells (200 at the top) gets one island, at the logic cell nearest to the
-box's centroid. In the slice, islands are then added until every logic cell lies within 28 um of one. Each
-added island stands half that distance from the farthest cell toward the centre of the logic, which keeps
-it out of the rows of the port registers next to the pins. The top's grid covers the channel, the margins
-and the gaps between the slices, where its own logic stands. The islands of release 1.3 are given below,
-with the largest distance from a logic cell to an island on the placed layout.
+box's centroid. Islands are then added until every logic cell lies within 28 um of one in the slice, and
+within 120 um at the top. Each added island stands half that distance from the farthest cell toward the
+centre of the logic, which keeps it out of the rows of the port registers next to the pins. The top's grid
+covers the channel, the margins and the gaps between the slices, where its own logic stands. The islands of
+the slice of release 1.3 and of the top of release 1.5 are given below, with the largest distance from a
+logic cell to an island on the routed layout.
 
 =====  ===========================  ==================================  ===================  ========  ========
 Level  Grid                         Islands                             Cells                Share of  Largest
@@ -742,15 +742,15 @@ Level  Grid                         Islands                             Cells   
 =====  ===========================  ==================================  ===================  ========  ========
 Slice  5 x 4, and added for 28 um   27: 25 grid, 2 at the control       594                  1.2%      26.1 um
                                     registers
-Top    9 x 3, boxes of 89 x 133 um  23: 19 grid, 4 at the host          506, and 8 revision  1.5%      86.2 um
-                                    registers                           spares
+Top    9 x 3, boxes of 89 x 133 um  23: 19 grid (15 by count, 4 for    506, and 8 revision  1.5%      88.4 um
+                                    reach), 4 at the host registers     spares
 =====  ===========================  ==================================  ===================  ========  ========
 
 The top's logic stands in bands up to 800 um long, in the 28 um centre channel, the 10 um gaps and the
 margins. Keeping every top cell within 30 um of an island, as in the slice, would take about 100 islands,
-5% of the top's logic, against about 20 (1%) in the plan. Release 1.3 keeps the plan's count, so the reach
-at the top is that of its grid boxes. This is a known limit, and a change at the top can need up to 86 um
-of wire between an island and the logic that it changes.
+5% of the top's logic, against about 20 (1%) in the plan. The top keeps near the plan's count, so its reach
+is that of its grid boxes. This is a known limit, and a change at the top can need up to 88 um of wire
+between an island and the logic that it changes.
 
 The change of release 1.2, one scan register and 15 gates or about 34 two-input gate equivalents, fits the
 host islands, taking 26 spares from three of the four (Integration notes, section 9.3).
@@ -782,20 +782,20 @@ a routed layout, section 2). The Integration notes, section 9, give how such a c
 ID reads the code 0x54464D in bits 31:8 and the revision byte in bits 7:0 (Interface, section 5.2). The
 revision byte comes from the wrapper ``revision``, whose parameter ``VALUE`` gives its output ``rev[7:0]``.
 It is instanced as ``u_revision`` in the fabric side of ``host_if``, with the value 0x02 in release 1.3 and
-0x03 in release 1.4. The wrapper is behavioural, so the testbench needs no cell model for it. It is an RTL
+0x03 from release 1.4. The wrapper is behavioural, so the testbench needs no cell model for it. It is an RTL
 change after the freeze, made so that a metal-only change can set the revision (Design review, finding R22).
 
 Synthesis holds the wrapper whole with the ports of its text and gives each constant output a tie cell of
 its own (``TOP_WHOLE`` in ``flow/top/top.mk``). Each bit thus has its own TIEHIx1 or TIELOx1, named
 ``u_host_if/u_fabric.u_revision/_NN_`` after synthesis. The layout places the opposite tie beside each,
 0.16 to 0.8 um away, as ``spare_rev<b>_tiehi`` or ``spare_rev<b>_tielo``. The pairs stand next to the host
-registers. The ties, their spares and their nets carry dont_touch and are fixed. The pairs of revision 0x02
-are given below.
+registers. The ties, their spares and their nets carry dont_touch and are fixed. The pairs of revision 0x03,
+as release 1.5 places them, are given below.
 
 ==========  =====  =======  ========================
 Bit         Value  Tie      Spare beside it
 ==========  =====  =======  ========================
-0           0      TIELOx1  ``spare_rev0_tiehi``
+0           1      TIEHIx1  ``spare_rev0_tielo``
 1           1      TIEHIx1  ``spare_rev1_tielo``
 2 to 7      0      TIELOx1  ``spare_rev2_tiehi`` to
                             ``spare_rev7_tiehi``
@@ -803,8 +803,9 @@ Bit         Value  Tie      Spare beside it
 
 A metal-only change of the revision moves the net of each changed bit from its tie to the spare beside it,
 on M1 and M2, and leaves the tie in place with its output open. The revision spares belong to no island, and
-no other change takes them. Release 1.4 sets revision 0x03, which changes bit 0 alone. Its net moves from the
-TIELOx1 to ``spare_rev0_tiehi``, and bits 1 to 7 keep their ties.
+no other change takes them. Release 1.4 set revision 0x03 on the layout of release 1.3, where it changed
+bit 0 alone, by moving its net from the TIELOx1 to ``spare_rev0_tiehi``. Release 1.5 synthesises 0x03, so
+each bit is driven by the tie of its value.
 
 9 Power grid and IR drop
 ========================
@@ -951,8 +952,8 @@ value started. The fabric side therefore never sees the acknowledge ahead of bus
 The core holds its alive flag at 0 throughout its reset, so the synchronised flag is the core reset as the
 fabric side sees it. STATUS[4] is set in every ``fabric_clk`` cycle in which that flag or the synchronised
 fabric reset is low, and the set wins over a W1C clear in the same cycle. Its reset register is therefore a
-fabric-domain register whose next state reads only fabric-domain signals, and adds no crossing. STATUS[5] of
-release 1.4 is set by the synchronised fabric reset alone, with the same priority over its clear, and adds
+fabric-domain register whose next state reads only fabric-domain signals, and adds no crossing. STATUS[5] is set
+by the synchronised fabric reset alone, with the same priority over its clear, and adds
 no crossing either.
 
 10.6 Hold margin and minimum input delays
@@ -1031,12 +1032,14 @@ The reference model is a Python program, bit-exact in every fixed-point step, de
 model. Its generator writes the test cases and their expected images, and the testbench drives ``tfm_top``
 through its ports only. It checks every image pixel against the expected image, checks the stream, AHB-Lite
 and pass-through rules of the Interface document, and prints the FIGURE lines below. Every STATUS read that
-completes with OKAY must return 0 in bits 31 to 5, and bit 4 as the bench's own record of resets and W1C
-writes gives it. Every ID read must return 0x54464D02. The testbench is locked, and the sign-off
-configurations of both levels run it on the RTL and on the gate-level netlist, where the revision byte comes
-from the tie cells of section 8.7. The testbench of release 1.4 is this one with a patch applied to a copy
-of it. It requires 0 in bits 31 to 6, bits 4 and 5 as its record gives them, and ID 0x54464D03, and its
-reset runs require STATUS[5] to read 0 after a core reset alone. A crossbar assertion fails any run in which
+completes with OKAY must return 0 in bits 31 to 6, and bits 4 and 5 as the bench's own record of resets
+and W1C writes gives them. Every ID read must return 0x54464D03, and the reset runs require STATUS[5] to read
+0 after a core reset alone. The testbench in ``tb/`` is locked as it was for release 1.3, and the release
+testbench is that one with ``patches/tb.patch`` applied to a copy, which also adds the enable edge and reset
+error sweeps below. The sign-off configurations of both levels run it on the RTL and on the gate-level
+netlist, where the revision byte comes from the tie cells of section 8.7. The A-scan checker fails any run
+in which ``ascan_tready`` is 0 in a cycle after a beat without ``ascan_tlast`` has been accepted, outside
+core reset. A crossbar assertion fails any run in which
 one receiver gets words from two senders in the same cycle. Each run loads only the tables it uses, because
 a full table load takes 24,576 host writes, about 140,000 core cycles. All runs together must finish in 40
 seconds in Verilator.
@@ -1056,8 +1059,11 @@ Run               Case          Stimulus                                  Covers
 ``gaps``          short         random ``ascan_tvalid`` gaps within and   lockstep capture
                                 between groups
 ``framing``       framing       short shot (tlast on beat 999), long      zero fill, discard, STATUS[2],
-                                shot (tlast on beat 2,099), normal shot,  first packet after an enable
-                                enable raised inside a packet
+                                shot (tlast on beat 2,099), normal shot,  first packet after an enable,
+                                enable raised inside a packet, then 16    enable applied in the cycle of a
+                                trials with the enable applied one core   first beat, no stall inside a
+                                cycle later against a packet's first      packet
+                                beat each time
 ``host``          short         every ERROR case, setup and table writes  host responses, bus never held,
                                 while enabled, busy or unacknowledged,    enable stops shots at a boundary,
                                 quick enable and disable, chains of CTRL  no queued write lost at the
@@ -1074,8 +1080,11 @@ Run               Case          Stimulus                                  Covers
                                 ``reset_core``                            completes
 ``reset_pass``    pass traffic  ``pass_rst_n`` alone in mid-traffic with  pass-through reset, credits
                                 the partners' credit state                conserved
-``reset_all``     short         all three resets together at minimum      resets together
-                                length, released in random order
+``reset_all``     short         all three resets together at minimum      resets together, a fabric reset
+                                length, released in random order, then    between the two cycles of an
+                                36 trials with the fabric reset 1.5 to    ERROR
+                                2.5 fabric cycles after the core reset
+                                through back-to-back transfers
 ``pass``          pass traffic  random words and credits                  two-cycle latency each way, every
                                                                           word and credit delivered
 ``tables``        tables        layer 0 tables per slice by TABLE         per-slice table addressing
