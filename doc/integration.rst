@@ -387,9 +387,9 @@ Ports         Chains  Domain          Flops                          Inverting c
 
 Every flop of a chain inverts the data, because the ASAP7 scan flop has only an inverting output, so a chain
 of odd length returns each bit inverted, L shift cycles after it entered. The slice's chain lengths are
-those of run ``slice F2``, and the top's those of release 1.5, run ``top N1``. The top's chains are stitched by location after placement, so the split of
-its ``core_clk`` flops over ports 96 to 102 comes with its layout. A chain holds at most 1,000
-flops of one clock domain and never ends on the first stage of a synchroniser. The macros are not on the
+those of run ``slice F2``, and the top's those of release 1.5, run ``top N5``. The top's chains are
+stitched by location after placement, so the split of its ``core_clk`` flops over ports 96 to 102 comes
+with its layout. A chain holds at most 1,000 flops of one clock domain and never ends on the first stage of a synchroniser. The macros are not on the
 chains, and the block has no memory BIST. Neither are the spare flops (section 9.1), whose SI and SE are
 tied low. In ``func`` the top's scan outputs are gated by ``scan_en`` and read 0.
 
