@@ -232,3 +232,81 @@ the README, which names the commit. The changed GDS of this build and of a devel
     5f1056a8cd878009a7459b3ed3c255b4fd0255fd61a744864a32bd963e8b284f  ./tfm_top/tfm_top.spares.csv
     48f8f1ec9ca3be48041fa4a3d3fc7015cd42f1fa7cc8e3a62d42d7117c88c13b  ./tfm_top/tfm_top.spef
     43b5cda547795abf0c4029e6f3f06adee0272ff130c908a7dc6e0cebbc1409c1  ./tfm_top/tfm_top.v
+
+6 Release 1.5
+=============
+
+The list below is the ``SHA256SUMS`` file that ``make handoff`` wrote into ``build/handoff`` on the release
+build of release 1.5 (runs ``slice K4`` and ``top N5``), in the checkout at commit 406cf61 (Sign-off report
+excerpts, sections 17 and 18), copied here unchanged in the literal block. The table sets each file beside
+release 1.3's (section 4), by the first 16 digits.
+
+==============================  ================  ================  ========
+File                            Release 1.3       Release 1.5       Result
+==============================  ================  ================  ========
+README.rst                      ece9d97bbf61f544  8e6e2b0bb3a8f7e7  changed
+bank_map.csv                    1066dff39fdf018a  1066dff39fdf018a  equal
+size.rpt                        9c1ed989bcde2b1b  558862300236167a  changed
+tfm_slice/tfm_slice.FF.lib      1c254a30f9e00bfe  1c254a30f9e00bfe  equal
+tfm_slice/tfm_slice.SS.lib      77f2beda00891159  77f2beda00891159  equal
+tfm_slice/tfm_slice.TT.lib      655fa3d2dcf5b9e1  655fa3d2dcf5b9e1  equal
+tfm_slice/tfm_slice.def         e435c7d991e72497  e435c7d991e72497  equal
+tfm_slice/tfm_slice.func.sdc    6b84a60b5f3f7d5e  6b84a60b5f3f7d5e  equal
+tfm_slice/tfm_slice.gds         fdd655be5064d4ed  01781d1774b0a0ce  changed
+tfm_slice/tfm_slice.lef         3db492790aacdbd9  3db492790aacdbd9  equal
+tfm_slice/tfm_slice.shift.sdc   b30b5c70ec342086  b30b5c70ec342086  equal
+tfm_slice/tfm_slice.spares.csv  0428ee0734c4dd3a  0428ee0734c4dd3a  equal
+tfm_slice/tfm_slice.spef        adcceb526ad7f173  adcceb526ad7f173  equal
+tfm_slice/tfm_slice.v           ddeef3e19acdf860  ddeef3e19acdf860  equal
+tfm_top/pins.csv                ae463cf7e460115a  ae463cf7e460115a  equal
+tfm_top/pins.rst                d0ef1461dcb11f06  d0ef1461dcb11f06  equal
+tfm_top/tfm_top.FF.lib          659313a4d1f24697  001146dd9bd23833  changed
+tfm_top/tfm_top.SS.lib          5e1b32f80f4b18cf  0cc7c16074b82d61  changed
+tfm_top/tfm_top.TT.lib          728bf0befbc00ca4  d40da0708b9d648a  changed
+tfm_top/tfm_top.def             3921e5dc4af1adfc  153925b810ec582b  changed
+tfm_top/tfm_top.func.sdc        c0a49883db207111  90638477499bf087  changed
+tfm_top/tfm_top.gds             fd5d993b7cbb5064  d222d982ec53f3bd  changed
+tfm_top/tfm_top.lef             af82d70777b459c6  a85085ed42960572  changed
+tfm_top/tfm_top.revision.csv    0293114c24922b7d  0c2f6d39ef9b4288  changed
+tfm_top/tfm_top.shift.sdc       cbd633ba01a4fea6  170cc9feaadee638  changed
+tfm_top/tfm_top.spares.csv      49a279fe4008fb22  b8d6c9d50e63ef7a  changed
+tfm_top/tfm_top.spef            f7bb9a3e47aa635a  7ae617c4f46b1ccb  changed
+tfm_top/tfm_top.v               45ebbf66efcacb99  5ded1d1c3d4d4fe7  changed
+==============================  ================  ================  ========
+
+The slice's views equal release 1.3's but for its GDS, and the bank map and the top's pin table are kept.
+The slice's GDS and the top's GDS of this build and of a development build of the same sources read
+c5de1cf7327a3f59 and 437af6cfdc7e0c8b without their dates, so a GDS of the same layout differs from build
+to build in its dates alone; release 1.3's slice GDS was not read so. Every other view of the top was written
+again from its new layout, and the hand-off notes and size report name the commit and the new counts.
+
+::
+
+    8e6e2b0bb3a8f7e7dfdc46566aa94aab9a2d1176baadd145bdcd0577506fbe4d  ./README.rst
+    1066dff39fdf018a046c448a562c9845b732f70e8dc5ef7de7e34ff32950a144  ./bank_map.csv
+    558862300236167a4f548b5806285d10cc521c026de5456e8a5f3ae0cf248b5d  ./size.rpt
+    1c254a30f9e00bfefe5519782cb0745d8a4588a6a67e6e9be5942c81a8dca357  ./tfm_slice/tfm_slice.FF.lib
+    77f2beda0089115915217ad2edd1c075945553991d8975c13d47fde3bef3d96f  ./tfm_slice/tfm_slice.SS.lib
+    655fa3d2dcf5b9e192db8d8be0a02e9900e56d2112fc84facd3973bfe448b47f  ./tfm_slice/tfm_slice.TT.lib
+    e435c7d991e72497b401a1cd8144a7c279de1b41a47ea7229ff5f2597dd8c393  ./tfm_slice/tfm_slice.def
+    6b84a60b5f3f7d5e5a8cd9babac2b3bc34f3ae894ca922cec75ace1fe1885e11  ./tfm_slice/tfm_slice.func.sdc
+    01781d1774b0a0ce1afa21e623927338054925bda252406bb049208686d8664f  ./tfm_slice/tfm_slice.gds
+    3db492790aacdbd99953d36d9ff8b680f6d58381779cbfc270139ed71b3fbfbe  ./tfm_slice/tfm_slice.lef
+    b30b5c70ec342086599149b988c31a3ea475776a6462b88c0e8a8e32a2085113  ./tfm_slice/tfm_slice.shift.sdc
+    0428ee0734c4dd3a8a7d1ee3c8d030b9c9e18ca4e73488c58241144f2f01bbf0  ./tfm_slice/tfm_slice.spares.csv
+    adcceb526ad7f173caba39e475743d0ee6349b001250160422d564a8790851ed  ./tfm_slice/tfm_slice.spef
+    ddeef3e19acdf8605a56be4ccd2525d8eec772bc7737a87b8d4b301f9246cd69  ./tfm_slice/tfm_slice.v
+    ae463cf7e460115a5efbf67da0bfb15e3cb5c652a0478d4c704d2ba74c1c6981  ./tfm_top/pins.csv
+    d0ef1461dcb11f0692c56994199080ed3b50adfff487677ba807f4be03c4de6c  ./tfm_top/pins.rst
+    001146dd9bd23833241cdb276130013be9bdcea6c305093bc2f0756b73d09bf1  ./tfm_top/tfm_top.FF.lib
+    0cc7c16074b82d61bb954246602e127fdbca2dfc14c0983e63353a701cc52620  ./tfm_top/tfm_top.SS.lib
+    d40da0708b9d648a8779ec7324dc591c771e062de6c02ad02641fa3cff3763e6  ./tfm_top/tfm_top.TT.lib
+    153925b810ec582b969ce0ee3db4d9f92348c821efb6b67ae3fc0283504f356d  ./tfm_top/tfm_top.def
+    90638477499bf087a9a676d18680e9af76e26cda760c489fc46dceb472ae28b3  ./tfm_top/tfm_top.func.sdc
+    d222d982ec53f3bdcdd51867df110fff7c2d99e1d6d21cfddd44030f9404fe0f  ./tfm_top/tfm_top.gds
+    a85085ed42960572b272600c948a92b3e42f096d509d160cd7699fb1a6a6077e  ./tfm_top/tfm_top.lef
+    0c2f6d39ef9b4288e5678d2512214ab8fe72ee7ea708dbfb1612d3734af005c7  ./tfm_top/tfm_top.revision.csv
+    170cc9feaadee63882a8b17598269e6c021f455acf373b09a1930b349653f6df  ./tfm_top/tfm_top.shift.sdc
+    b8d6c9d50e63ef7a7585de8a06f6ffd0e8fa7c7ed5571d10ef154c0035cda4e8  ./tfm_top/tfm_top.spares.csv
+    7ae617c4f46b1ccbeaf65b92d13d2554e2a051f128eb4240b467fbc5b4accd64  ./tfm_top/tfm_top.spef
+    5ded1d1c3d4d4fe7faddd3ce483772377a59a7bdafb22383ccf94c018461c1ca  ./tfm_top/tfm_top.v

@@ -70,6 +70,11 @@ top K4 (trial)             top    ECO           +27.4    0        +9.4     none 
 top K5 (trial)             top    ECO           +31.2    0        +11.2    none       0      n/r         spares
 top K6                     top    ECO           +25.4    0        +9.6     none       0      334,367     spares
 top M1                     top    metal ECO     +23.7    0        +8.1     none       0      334,367     fabric_reset_seen
+top N1                     top    ECO           +32.0    0        +10.6    none       0      337,621     port_faults
+top N2                     top    ECO           +27.9    0        +9.7     none       0      337,734     port_faults
+top N3 (trial)             top    ECO           +26.0    0        +5.5     none       0      n/r         port_faults
+top N4 (trial)             top    placement     n/r      n/r      n/r      not run    n/r    n/r         port_faults
+top N5                     top    ECO           +35.2    0        +3.7     none       0      336,484     port_faults
 =========================  =====  ============  =======  =======  =======  =========  =====  ==========  =========
 
 The instance count of ``top H8`` was not read before its database was rebuilt as ``top H9``.
@@ -82,7 +87,11 @@ islands (1.76% of its logic), and ``top K6`` is the release. ``top M1`` is ``top
 of release 1.4, made on its routed DEF; its figures are those of the change's final stage, which reads
 the start from its DEF and gives ``top K6`` +23.7 ps and +8.1 ps in the same way. The development sign-off of section 13 read the working tree
 as committed in d6053ac and 1c4c40d, with the layouts ``slice K4`` and ``top K4``; the build at 3dad8ab was
-not released, since its hand-off showed the top's pins moved.
+not released, since its hand-off showed the top's pins moved. The ``N`` runs lay out the top of release 1.5
+from synthesis with the slice ``slice K4``: ``N1`` on the RTL with the first mend of each fault, ``N2`` on
+the release RTL with the spare grid of release 1.3, which left cells 176.9 um from an island, ``N3`` and
+``N4`` with islands added for a reach of 90 and 110 um, over 1.6% of the logic, and ``top N5``, with a
+reach of 120 um, is the release.
 
 The whole sign-off runs are listed below. Their lines are in ``signoff_excerpts.rst`` and the figures of
 the latest recorded one in ``signoff.csv``. The run of
@@ -114,4 +123,7 @@ make signoff-r03 --record   9394e94  top M1     top_r03 OPEN (ir, goals, tool:) 
 make signoff, empty build   03b1c7c  K4, K6     slice PASS, top OPEN (ir, tool:)     15
 make signoff-r03 --record   03b1c7c  top M1     top_r03 OPEN (ir, goals, tool:)      15
 --release, tfm_top_r03      03b1c7c  top M1     top_r03 FAIL (ir, goals, tool:)      16
+make signoff, stopped       c90ab87  K4, N1     slice PASS, top FAIL (design)        17
+make signoff, empty build   573ecd2  K4, N5     slice PASS, top OPEN (ir, tool:)     17
+--release, both levels      406cf61  K4, N5     slice PASS, top FAIL (ir, tool:)     18
 ==========================  =======  =========  ===================================  ====================
