@@ -216,3 +216,25 @@ sim-xcheck:
 	$(call sim_run,tb/xcheck_tb.f,xcheck_tb,1) $(XCHECK_ARGS)
 
 .PHONY: sim-xcheck
+
+# ----------------------------------------------------------------------------
+# Host queue waits and STATUS latencies
+# ----------------------------------------------------------------------------
+# The latency bench runs the top at one core clock period (in ps) against the
+# rated fabric clock and prints its figures. check-host-latency holds the
+# rated clocks to the bounds of the Interface document, sections 5.1 and 5.3.
+# measure-host-latency runs each period of HOST_CORE_PS without the bounds.
+HOST_LATENCY   := $(call sim_run,tests/latency/host_latency.f,host_latency_tb,1)
+HOST_CHECK_PS  ?= 714
+HOST_CORE_PS   ?= 714 1000 1250 5000
+HOST_MEASURE   := $(BUILD)/measure/host_latency
+
+check-host-latency:
+	$(HOST_LATENCY) +core_ps=$(HOST_CHECK_PS) +bounds
+
+measure-host-latency:
+	mkdir -p $(HOST_MEASURE)
+	$(foreach ps,$(HOST_CORE_PS),$(HOST_LATENCY) +core_ps=$(ps) > $(HOST_MEASURE)/$(ps).log 2>&1 &&) true
+	grep -h '^HOST' $(foreach ps,$(HOST_CORE_PS),$(HOST_MEASURE)/$(ps).log) | tee $(HOST_MEASURE)/figures.txt
+
+.PHONY: check-host-latency measure-host-latency

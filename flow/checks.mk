@@ -115,6 +115,7 @@ test-level-checks:
 	    LEVEL=slice SLICE_DB=$(CHECKS_TEST)/none.$(PNR_DB) SLICE_SPEF=$(CHECKS_TEST)/empty.spef))
 	@$(call expect_failure,clock_report_top,missing or empty input,\
 	  $(call pnr_run,flow/clock_report.tcl,$(CHECKS_TEST),$(CHECKS_TEST)/clock_report.pnr.log,LEVEL=top $(BAD_VIEWS)))
+	@$(call expect_failure,host_latency,BOUND status0,$(HOST_LATENCY) +core_ps=1250 +bounds)
 
 .PHONY: test-level-checks
 

@@ -48,6 +48,7 @@ ci-checks: test-flow
 	$(PYTHON) flow/listed.py --self-test
 	$(MAKE) check-withdrawn
 	$(MAKE) sim-xcheck
+	$(MAKE) check-host-latency
 	$(MAKE) test-level-checks
 
 # Routed netlists: equivalence, scan shift and the checks across levels
@@ -83,8 +84,9 @@ ci: ci-lock ci-model ci-bench-tfm_top ci-bench-tfm_slice ci-coverage-tfm_top ci-
 # if any step failed; build/signoff/own_checks.txt lists them.
 SIGNOFF_JOBS   ?= 6
 SIGNOFF_FLAGS  ?=
-OWN_CHECKS     := check-floorplan check-top-floorplan check-withdrawn sim-xcheck scan-slice scan-top \
-                  check-flat-timing check-slvt-share check-clocks check-top-drop check-ir-split
+OWN_CHECKS     := check-floorplan check-top-floorplan check-withdrawn sim-xcheck check-host-latency \
+                  scan-slice scan-top check-flat-timing check-slvt-share check-clocks check-top-drop \
+                  check-ir-split
 OWN_CHECKS_LOG := $(CI_OUT)/own_checks.txt
 
 signoff: bench-src gds-slice views-slice gds-top
