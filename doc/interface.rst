@@ -253,10 +253,11 @@ a burst is decoded on its own. Only word transfers are legal (``ahb_hsize`` = 3'
 
 Reads complete without wait states. Every write passes through the host queue, which holds 4 writes, and a
 write waits with ``ahb_hreadyout`` = 0 while the queue is full. The core side applies one write a
-``core_clk`` cycle, except that it stops after a CTRL write until it has acknowledged it. An entry is free
-again about five ``fabric_clk`` cycles after its write, so back-to-back writes wait one cycle about every
-fifth write, and writes behind a CTRL write wait until it is acknowledged. A START_BIN write takes one wait
-state for its range check.
+``core_clk`` cycle, except that it stops after a CTRL write until it has acknowledged it. At the clocks of
+the Specification, section 3.1, an entry is free again about five ``fabric_clk`` cycles after its write, so
+back-to-back writes wait one cycle about every fifth write. That time includes ``core_clk`` cycles, so
+writes wait longer and more often with a slower ``core_clk``. Writes behind a CTRL write wait until it is
+acknowledged. A START_BIN write takes one wait state for its range check.
 ERROR is the two-cycle response, ``ahb_hreadyout`` = 0 with ``ahb_hresp`` = 1, then ``ahb_hreadyout`` = 1
 with ``ahb_hresp`` = 1. A transfer answered ERROR has no effect on any register, memory, queue entry or held
 table half.
@@ -333,7 +334,9 @@ Bit  Name           Meaning
 ===  =============  ========================================================================================
 
 STATUS[1] and STATUS[2] follow their stream events, and STATUS[3] the data phase of the write that drops a
-half, within 6 ``fabric_clk`` cycles. Bits 31 to 6 are reserved and read 0, and so does bit 5 in release 1.3. STATUS[4] tells the host that a
+half, within 6 ``fabric_clk`` cycles. These latencies, and that of STATUS[0] above, hold at the clocks of the
+Specification, section 3.1. Each includes ``core_clk`` cycles, so it is longer with a slower ``core_clk``.
+Bits 31 to 6 are reserved and read 0, and so does bit 5 in release 1.3. STATUS[4] tells the host that a
 reset has cleared the fabric copies of CTRL and the setup registers since the host last cleared the bit, so
 the setup must be written again (section 5.5). It is set in every cycle in which the fabric reset or the
 core reset is in effect on the fabric side. The core reset arrives there through the synchroniser of the
