@@ -1,0 +1,75 @@
+====================================================
+Host figures at other core clocks
+====================================================
+
+The Interface document gives the host queue's free time (section 5.1) and the STATUS latencies (section 5.3)
+in ``fabric_clk`` cycles, and had named no clock for them. The Specification, section 3.1, supports every
+clock ratio in which 16 ``core_clk`` cycles last longer than two ``fabric_clk`` cycles, and every one of these
+figures includes ``core_clk`` cycles. A queue entry is freed only after its write pointer has crossed to the
+core side, been popped and crossed back. STATUS[0] waits for the core's acknowledge of the CTRL write, and
+STATUS[1] to STATUS[3] are set in the core domain, each reaching the fabric side through a two-stage
+synchroniser. With a slower core clock each figure therefore grows, so the
+document's figures hold at the rated clocks only. No data is lost at any supported ratio.
+
+1 Measurement
+=============
+
+The latency bench (``tests/latency/host_latency_tb.sv``) runs the top's RTL at one ``core_clk`` period
+against the rated 3.333 ns ``fabric_clk``, in the simulator at seed 1. Each figure is taken in 64 trials,
+whose fabric clock phases are spread evenly over one core period. The counts are those of section 5.3.
+
+- Writes: 32 TWIDDLE and TABLE writes back to back a trial, with CTRL = 0 acknowledged and nothing queued.
+  The wait states of each write's data phase are counted.
+- STATUS[0]: one CTRL write and then 48 STATUS reads back to back, with no other write queued. The figure is
+  the offset from the write's data phase to the address phase of the first read from which every read shows
+  the written value.
+- STATUS[1]: 64 STATUS reads back to back with the enable set, and a first A-scan beat accepted 4 to 8 core
+  cycles in. The figure is the offset from the fabric cycle in which the beat is accepted to the address
+  phase of the first read from which every read shows 1. A core reset ends the shot after each trial.
+
+``make measure-host-latency`` at commit 6e59c1f gave the figures below, which are the worst over the 64
+trials, or the range where it is wider than one cycle.
+
+========================  ==========  ================================  ================  ================
+``core_clk``              Worst wait  Writes with 1 / 2 or more waits   STATUS[0] from    STATUS[1] from
+                                      (of 2,048)
+========================  ==========  ================================  ================  ================
+714 ps (1.4 GHz, rated)   1           448 / 0                           10                2 to 3
+1.0 ns (1 GHz)            1           448 / 0                           12                2 to 3
+1.25 ns (800 MHz)         2           354 / 271                         14                2 to 3
+5.0 ns (200 MHz)          5           470 / 575                         42 to 43          8 to 9
+Bound of sections 5.1     1           about every fifth write waits     12                6
+and 5.3
+========================  ==========  ================================  ================  ================
+
+The bench's own lines for the rated clock and the slowest one read:
+
+.. code-block:: text
+
+   HOST core_ps=714 writes=2048 worst_wait=1 one_wait=448 more_waits=0
+   HOST core_ps=714 status0_offset=10..10 status1_offset=2..3
+   HOST core_ps=5000 writes=2048 worst_wait=5 one_wait=470 more_waits=575
+   HOST core_ps=5000 status0_offset=42..43 status1_offset=8..9
+
+2 Correction
+============
+
+Sections 5.1 and 5.3 of the Interface document now say that the figures hold at the clocks of the
+Specification, section 3.1, and that each includes ``core_clk`` cycles, so it grows with a slower core clock
+(commit 79966ec). The RTL, the bench and the layouts are unchanged, so release 1.5's sign-off stands.
+
+``make check-host-latency`` runs the bench at the rated clocks with the bounds of sections 5.1 and 5.3, and
+fails where a figure exceeds one. CI and ``make signoff`` run it. ``make test-level-checks`` runs it at a
+1.25 ns core clock, where it must fail, and it does, with ``BOUND status0: shown from offset 14, the bound is
+12``.
+
+3 Not checked
+=============
+
+- The latencies of STATUS[2] and STATUS[3] were not measured. They rest on the same structure in the RTL as
+  STATUS[1] (a core-domain register and the fabric side's synchroniser), and the correction covers them for
+  that reason.
+- The bench runs one seed, 64 phases a figure, and the four core clocks above. The write figure was not
+  taken with a CTRL write in the queue, nor with a START_BIN write.
+- The bounds are checked at the rated clocks only. The figures at other clocks are measured and not held to
+  any bound.
