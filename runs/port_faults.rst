@@ -152,7 +152,8 @@ host's ERROR response.
 
 - The top's ``ir`` row stays open on its ``tool:`` reason, and the project's drop check stands in.
 - ID reads 0x54464D03 as in release 1.4, so a host cannot tell the mended release from ID.
-- The sweeps were not run with ``LANES`` at 2 or 3.
+- The sweeps were not run with ``LANES`` at 2 or 3 for this release. They were run later on its RTL, and
+  pass at both counts (``runs/lane_counts.rst``).
 - The hand-made mutant of release 1.4 that lets a clear win over a fabric reset in the same cycle
   (``tb/README.rst``, section 7.2) is still not told apart at the ports.
 - The STATUS[0] measurement of section 5 used a testbench that the repository does not keep.
