@@ -156,6 +156,7 @@ host's ERROR response.
   pass at both counts (``runs/lane_counts.rst``).
 - The hand-made mutant of release 1.4 that lets a clear win over a fabric reset in the same cycle
   (``tb/README.rst``, section 7.2) is still not told apart at the ports.
-- The STATUS[0] measurement of section 5 used a testbench that the repository does not keep.
+- The STATUS[0] measurement of section 5 used a testbench that the repository does not keep. The latency
+  bench added later measures the same figure on this release's RTL, 10 cycles (``runs/host_latency.rst``).
 - The slice was not laid out again; its release 1.3 layout and views stand, and its sign-off was run again
   with the release bench.
