@@ -222,7 +222,7 @@ sim-xcheck:
 # ----------------------------------------------------------------------------
 # The latency bench runs the top at one core clock period (in ps) against the
 # rated fabric clock and prints its figures. check-host-latency holds the
-# rated clocks to the bounds of the Interface document, sections 5.1 and 5.3.
+# rated clocks to the bounds of the Interface document, sections 5.1, 5.3 and 7.
 # measure-host-latency runs each period of HOST_CORE_PS without the bounds.
 HOST_LATENCY   := $(call sim_run,tests/latency/host_latency.f,host_latency_tb,1)
 HOST_CHECK_PS  ?= 714

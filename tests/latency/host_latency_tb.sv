@@ -129,6 +129,7 @@ module host_latency_tb;
   } transfer_t;
 
   transfer_t list[$];
+  bit        errors_allowed = 0;
 
   function automatic void add(bit write, logic [19:0] addr, logic [31:0] data = '0);
     transfer_t t;
@@ -182,7 +183,8 @@ module host_latency_tb;
     ahb_hsel   = 0;
     ahb_htrans = 2'b00;
     foreach (list[i])
-      if (list[i].error) $fatal(1, "ERROR response to the transfer at 0x%05h", list[i].addr);
+      if (list[i].error && !errors_allowed)
+        $fatal(1, "ERROR response to the transfer at 0x%05h", list[i].addr);
   endtask
 
   task automatic idle(int cycles);
@@ -220,6 +222,7 @@ module host_latency_tb;
   int worst_wait, one_wait, more_waits, writes;
   int status0_low = 1 << 30, status0_high = -1;
   int status1_low = 1 << 30, status1_high = -1;
+  int reopen_low  = 1 << 30, reopen_high  = -1;
   bit missed = 0;
 
   task automatic measure_writes(int trial);
@@ -258,10 +261,12 @@ module host_latency_tb;
 
   // A first beat is offered some core cycles into a run of STATUS reads, and
   // its latency is counted from the fabric cycle in which it is accepted. A
-  // core reset then ends the shot.
+  // core reset then ends the shot, and STATUS reads from its release on count
+  // the cycles until transfers answer OKAY again.
   task automatic measure_status1(int trial);
     int event_cycle = -1;
     int offset;
+    int release_cycle;
     list.delete();
     for (int i = 0; i < 64; i++) add(0, STATUS);
     fork
@@ -286,7 +291,25 @@ module host_latency_tb;
 
     core_rst_n = 0;
     idle(10);
+    #0.05;
     core_rst_n = 1;
+    release_cycle = cycle;
+    list.delete();
+    for (int i = 0; i < 40; i++) add(0, STATUS);
+    errors_allowed = 1;
+    run_list();
+    errors_allowed = 0;
+    offset = -1;
+    foreach (list[i])
+      if (list[i].error) offset = -1;
+      else if (offset < 0) offset = list[i].address_cycle - release_cycle;
+    if (offset < 0) begin
+      $display("MISS reopen trial %0d: no OKAY after the core reset", trial);
+      missed = 1;
+    end else begin
+      if (offset < reopen_low)  reopen_low  = offset;
+      if (offset > reopen_high) reopen_high = offset;
+    end
     idle(300);
     write_ctrl(1);
   endtask
@@ -320,10 +343,11 @@ module host_latency_tb;
 
     $display("HOST core_ps=%0d writes=%0d worst_wait=%0d one_wait=%0d more_waits=%0d",
              $rtoi(core_period * 1000.0 + 0.5), writes, worst_wait, one_wait, more_waits);
-    $display("HOST core_ps=%0d status0_offset=%0d..%0d status1_offset=%0d..%0d",
-             $rtoi(core_period * 1000.0 + 0.5), status0_low, status0_high, status1_low, status1_high);
+    $display("HOST core_ps=%0d status0_offset=%0d..%0d status1_offset=%0d..%0d reopen_offset=%0d..%0d",
+             $rtoi(core_period * 1000.0 + 0.5), status0_low, status0_high, status1_low, status1_high,
+             reopen_low, reopen_high);
 
-    // Bounds of the Interface document, sections 5.1 and 5.3
+    // Bounds of the Interface document, sections 5.1, 5.3 and 7
     if (bounds) begin
       if (worst_wait > 1) begin
         $display("BOUND writes: a write waited %0d cycles, the bound is 1", worst_wait);
@@ -335,6 +359,10 @@ module host_latency_tb;
       end
       if (status1_high > 6) begin
         $display("BOUND status1: shown from offset %0d, the bound is 6", status1_high);
+        fail = 1;
+      end
+      if (reopen_high > 10) begin
+        $display("BOUND reopen: OKAY from offset %0d after the core reset, the bound is 10", reopen_high);
         fail = 1;
       end
     end
