@@ -65,6 +65,7 @@ module host_latency_tb;
   logic        ahb_hreadyout, ahb_hresp;
 
   logic        ascan_tvalid = 0;
+  logic        ascan_tlast  = 0;
   logic        ascan_tready;
 
   logic [tfm_pkg::TOP_CHAINS-1:0] scan_out;
@@ -85,7 +86,7 @@ module host_latency_tb;
     .scan_out       (scan_out),
     .ascan_tdata    ('0),
     .ascan_tvalid   (ascan_tvalid),
-    .ascan_tlast    (1'b0),
+    .ascan_tlast    (ascan_tlast),
     .ascan_tready   (ascan_tready),
     .image_tdata    (image_tdata),
     .image_tvalid   (image_tvalid),
@@ -222,6 +223,8 @@ module host_latency_tb;
   int worst_wait, one_wait, more_waits, writes;
   int status0_low = 1 << 30, status0_high = -1;
   int status1_low = 1 << 30, status1_high = -1;
+  int status2_low = 1 << 30, status2_high = -1;
+  int status3_low = 1 << 30, status3_high = -1;
   int reopen_low  = 1 << 30, reopen_high  = -1;
   bit missed = 0;
 
@@ -259,11 +262,45 @@ module host_latency_tb;
     idle(200);
   endtask
 
+  // A table write of another word drops the held half and sets STATUS[3]; its
+  // latency is counted from that write's data phase. A W1C write then clears
+  // the bit, and the write of this trial is the held half of the next.
+  task automatic measure_status3(int trial);
+    int offset;
+    list.delete();
+    add(1, TABLE + 20'(8 * (trial + 1)), 32'h3C3C_0000 ^ trial);
+    for (int i = 0; i < 48; i++) add(0, STATUS);
+    run_list();
+    offset = first_showing(list[0].data_cycle, 3, 1'b1);
+    if (offset < 0) begin
+      $display("MISS status3 trial %0d: STATUS[3] never showed 1", trial);
+      missed = 1;
+    end else begin
+      if (offset < status3_low)  status3_low  = offset;
+      if (offset > status3_high) status3_high = offset;
+    end
+
+    list.delete();
+    add(1, STATUS, 32'h8);
+    run_list();
+    idle(100);
+    list.delete();
+    add(0, STATUS);
+    run_list();
+    if (list[0].rdata[3] !== 1'b0) begin
+      $display("MISS status3 trial %0d: STATUS[3] not cleared", trial);
+      missed = 1;
+    end
+    idle(40);
+  endtask
+
   // A first beat is offered some core cycles into a run of STATUS reads, and
-  // its latency is counted from the fabric cycle in which it is accepted. A
-  // core reset then ends the shot, and STATUS reads from its release on count
-  // the cycles until transfers answer OKAY again.
-  task automatic measure_status1(int trial);
+  // its latency is counted from the fabric cycle in which it is accepted.
+  // With framing set the beat carries ascan_tlast, so the shot is short and
+  // STATUS[2] is counted instead of STATUS[1]. A core reset then ends the
+  // shot, and STATUS reads from its release on count the cycles until
+  // transfers answer OKAY again.
+  task automatic measure_stream(int trial, bit framing);
     int event_cycle = -1;
     int offset;
     int release_cycle;
@@ -274,16 +311,21 @@ module host_latency_tb;
       begin
         repeat (4 + trial % 5) @(posedge core_clk);
         ascan_tvalid <= 1;
+        ascan_tlast  <= framing;
         do @(posedge core_clk); while (!ascan_tready);
         #0.001;
         event_cycle = cycle;
         ascan_tvalid <= 0;
+        ascan_tlast  <= 0;
       end
     join
-    offset = event_cycle < 0 ? -1 : first_showing(event_cycle, 1, 1'b1);
+    offset = event_cycle < 0 ? -1 : first_showing(event_cycle, framing ? 2 : 1, 1'b1);
     if (offset < 0) begin
-      $display("MISS status1 trial %0d: STATUS[1] never showed 1", trial);
+      $display("MISS status%0d trial %0d: the bit never showed 1", framing ? 2 : 1, trial);
       missed = 1;
+    end else if (framing) begin
+      if (offset < status2_low)  status2_low  = offset;
+      if (offset > status2_high) status2_high = offset;
     end else begin
       if (offset < status1_low)  status1_low  = offset;
       if (offset > status1_high) status1_high = offset;
@@ -335,17 +377,32 @@ module host_latency_tb;
       next_trial(trial);
       measure_status0(trial);
     end
+    list.delete();
+    add(1, TABLE, 32'h3C3C_0000);
+    add(1, STATUS, 32'h8);
+    run_list();
+    idle(100);
+    for (int trial = 0; trial < trials; trial++) begin
+      next_trial(trial);
+      measure_status3(trial);
+    end
     write_ctrl(1);
     for (int trial = 0; trial < trials; trial++) begin
       next_trial(trial);
-      measure_status1(trial);
+      measure_stream(trial, 0);
+    end
+    for (int trial = 0; trial < trials; trial++) begin
+      next_trial(trial);
+      measure_stream(trial, 1);
     end
 
     $display("HOST core_ps=%0d writes=%0d worst_wait=%0d one_wait=%0d more_waits=%0d",
              $rtoi(core_period * 1000.0 + 0.5), writes, worst_wait, one_wait, more_waits);
-    $display("HOST core_ps=%0d status0_offset=%0d..%0d status1_offset=%0d..%0d reopen_offset=%0d..%0d",
+    $display("HOST core_ps=%0d status0_offset=%0d..%0d status1_offset=%0d..%0d status2_offset=%0d..%0d",
              $rtoi(core_period * 1000.0 + 0.5), status0_low, status0_high, status1_low, status1_high,
-             reopen_low, reopen_high);
+             status2_low, status2_high);
+    $display("HOST core_ps=%0d status3_offset=%0d..%0d reopen_offset=%0d..%0d",
+             $rtoi(core_period * 1000.0 + 0.5), status3_low, status3_high, reopen_low, reopen_high);
 
     // Bounds of the Interface document, sections 5.1, 5.3 and 7
     if (bounds) begin
@@ -359,6 +416,14 @@ module host_latency_tb;
       end
       if (status1_high > 6) begin
         $display("BOUND status1: shown from offset %0d, the bound is 6", status1_high);
+        fail = 1;
+      end
+      if (status2_high > 6) begin
+        $display("BOUND status2: shown from offset %0d, the bound is 6", status2_high);
+        fail = 1;
+      end
+      if (status3_high > 6) begin
+        $display("BOUND status3: shown from offset %0d, the bound is 6", status3_high);
         fail = 1;
       end
       if (reopen_high > 10) begin
