@@ -63,8 +63,8 @@ Interface, sections 5.3   12         6          6          6          10
 and 7
 ========================  =========  =========  =========  =========  ===============
 
-No figure falls as the core clock slows, and each is larger at 200 MHz than at the rated clocks. At 200
-MHz only STATUS[2] stays within its bound.
+No figure falls as the core clock slows, and each is larger at 200 MHz than at the rated clocks. At
+200 MHz only STATUS[2] stays within its bound.
 
 The bench's own lines for the rated clock and the slowest one read:
 
