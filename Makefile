@@ -238,3 +238,33 @@ measure-host-latency:
 	grep -h '^HOST' $(foreach ps,$(HOST_CORE_PS),$(HOST_MEASURE)/$(ps).log) | tee $(HOST_MEASURE)/figures.txt
 
 .PHONY: check-host-latency measure-host-latency
+
+# ----------------------------------------------------------------------------
+# Reset lengths and reopen times
+# ----------------------------------------------------------------------------
+# The reset bench holds each reset for the minimum low time of the
+# Specification, section 3.2, at one core clock period (in ps) against the
+# rated fabric clock, and fails if a transfer after the release meets the
+# old state, a write answered OKAY is lost, or a time of the Interface
+# document, section 7, is exceeded. +core_low_ps and +fabric_low_ps set
+# other lengths.
+RESET_TIMING  := $(call sim_run,tests/latency/reset_timing.f,reset_timing_tb,1)
+RESET_CORE_PS ?= 714 1000 2500 5000 10000 50000
+RESET_MEASURE := $(BUILD)/measure/reset_timing
+
+measure-reset-timing:
+	mkdir -p $(RESET_MEASURE)
+	$(foreach ps,$(RESET_CORE_PS),$(RESET_TIMING) +core_ps=$(ps) > $(RESET_MEASURE)/$(ps).log 2>&1 &&) true
+	grep -h '^RESET' $(foreach ps,$(RESET_CORE_PS),$(RESET_MEASURE)/$(ps).log) | tee $(RESET_MEASURE)/figures.txt
+
+# measure-reset-lengths steps each reset's low time up to its minimum at the
+# periods of RESET_SWEEP_PS, and fails if a length from the minimum up fails.
+RESET_SWEEP_PS ?= 714 2000 3333 4000 5000 10000 20000 50000
+
+measure-reset-lengths:
+	mkdir -p $(RESET_MEASURE)
+	$(PYTHON) tests/latency/reset_sweep.py --bench "$(RESET_TIMING)" --jobs $(THREADS) \
+	  $(RESET_SWEEP_PS) > $(RESET_MEASURE)/lengths.txt; \
+	  status=$$?; grep '^SWEEP' $(RESET_MEASURE)/lengths.txt; exit $$status
+
+.PHONY: measure-reset-timing measure-reset-lengths

@@ -116,6 +116,8 @@ test-level-checks:
 	@$(call expect_failure,clock_report_top,missing or empty input,\
 	  $(call pnr_run,flow/clock_report.tcl,$(CHECKS_TEST),$(CHECKS_TEST)/clock_report.pnr.log,LEVEL=top $(BAD_VIEWS)))
 	@$(call expect_failure,host_latency,BOUND status0,$(HOST_LATENCY) +core_ps=1250 +bounds)
+	@$(call expect_failure,reset_timing,result=MISS,\
+	  $(RESET_TIMING) +core_ps=5000 +core_low_ps=26664 +fabric_low_ps=26664 +trials=32)
 
 .PHONY: test-level-checks
 
