@@ -210,9 +210,9 @@ module host_core #(
   // --------------------------------------------------------------------------
   // Enable and its acknowledge
   // --------------------------------------------------------------------------
-  // The applied count moves ACK_HOLD cycles after the echo, which is more
-  // than two fabric cycles after busy has taken in any shot the old enable
-  // started. The fabric side therefore never sees the count before busy.
+  // The applied count moves ACK_HOLD cycles after the echo, one less after
+  // busy_status has taken in any shot the old enable started. The clock
+  // ratio makes that more than two fabric cycles, so busy is seen first.
   logic [HOLD_BITS-1:0] hold_count;
   logic [2:0]           applied_bin;
 

@@ -79,10 +79,10 @@ module host_fabric (
   // --------------------------------------------------------------------------
   // Queue open sequence
   // --------------------------------------------------------------------------
-  // The queue pointers clear two cycles after fabric_open falls. The core
-  // side sees the fall within three of its own cycles and stops reading
-  // before the write pointer jumps. These flops have no reset of their own
-  // because the delay must also hold when the fabric reset closes the queue.
+  // The queue pointers clear on the third edge after fabric_open falls. The
+  // core sees the fall through a synchroniser as deep as the pointer's, so it
+  // stops reading before it can see them jump, at any clock ratio. No reset
+  // here, since the delay must also hold when the fabric reset closes it.
   logic [2:0] open_stage;
   logic       accepting;
 
