@@ -258,23 +258,31 @@ keeps a minimum input delay of 0 (Specification, section 10.6).
 ----------------------------
 
 Each reset is active low and is synchronised inside the block by a two-flop synchroniser in its own domain,
-so its clock must run while it is asserted. The minimum low times and what each reset clears are given in
-the Specification, section 3.2, and the ports' behaviour in the Interface document, section 7. The figures
-that the chip's reset controller needs are listed below.
+so its clock must run while it is asserted. The core and fabric resets also need each other's clock to run,
+because the other side of the host queue must see them. The minimum low times and what each reset clears are
+given in the Specification, section 3.2, and the ports' behaviour in the Interface document, section 7. The
+figures that the chip's reset controller needs are listed below.
 
-================  ===================================  ===================  =============================================
-Reset             Minimum low time                     Takes effect within  Ready after release
-================  ===================================  ===================  =============================================
-``core_rst_n``    8 ``fabric_clk`` cycles (26.7 ns)    6 ``core_clk``       ``ascan_tready`` within 8 ``core_clk`` cycles,
-                                                       cycles               AHB-Lite OKAY within 10 ``fabric_clk`` cycles
-``fabric_rst_n``  8 ``fabric_clk`` cycles (26.7 ns)    4 ``fabric_clk``     AHB-Lite OKAY within 10 ``fabric_clk`` cycles
-                                                       cycles
-``pass_rst_n``    4 ``pass_clk`` cycles (10 ns)        4 ``pass_clk``       words and credits from the fourth ``pass_clk``
-                                                       cycles               rising edge
-================  ===================================  ===================  =============================================
+================  ===================================  ===========================  =============================================
+Reset             Minimum low time                     Takes effect within          Ready after release
+================  ===================================  ===========================  =============================================
+``core_rst_n``    8 ``fabric_clk`` cycles (26.7 ns),   6 ``core_clk`` cycles        ``ascan_tready`` within 8 ``core_clk``
+                  and at least 6 ``core_clk`` cycles                                cycles, AHB-Lite OKAY within 6 ``core_clk``
+                  plus 4 ``fabric_clk`` cycles                                      cycles plus 7 ``fabric_clk`` cycles
+``fabric_rst_n``  8 ``fabric_clk`` cycles (26.7 ns),   4 ``fabric_clk`` cycles,     AHB-Lite OKAY within 9 ``fabric_clk`` cycles,
+                  and at least 4 ``core_clk`` cycles   and 4 ``fabric_clk`` cycles  or 27 ``core_clk`` cycles plus 3
+                  plus 3 ``fabric_clk`` cycles         plus 6 ``core_clk`` cycles   ``fabric_clk`` cycles where that is longer
+                                                       on the core's applied
+                                                       enable
+``pass_rst_n``    4 ``pass_clk`` cycles (10 ns)        4 ``pass_clk`` cycles        words and credits from the fourth
+                                                                                    ``pass_clk`` rising edge
+================  ===================================  ===========================  =============================================
 
-The core reset is timed in ``fabric_clk`` cycles because the fabric side of the host queue must see it
-through its own synchroniser before the core side leaves reset.
+The core reset must last until the fabric side of the host queue has closed the queue, and the fabric reset
+until the core side has seen it close, so each minimum counts cycles of both clocks. At the
+clocks of the Specification, section 3.1, both minimums are 8 ``fabric_clk`` cycles and each time to OKAY
+is within 10 ``fabric_clk`` cycles. The Specification, section 3.2, derives the minimums, and the
+Interface document, section 7, says when the longer time to OKAY after a fabric reset applies.
 
 6.2 Sequence
 ------------
@@ -287,8 +295,10 @@ After power-up the block is brought up as follows.
 3. Release the resets, in any order.
 4. Hold the front end's and the recording DMA's valid and credit at 0 until the fourth ``pass_clk`` rising
    edge after ``pass_rst_n`` rises.
-5. Wait until AHB-Lite transfers answer OKAY, within 10 ``fabric_clk`` cycles after the later of
-   ``core_rst_n`` and ``fabric_rst_n`` rises. Until then every transfer answers ERROR.
+5. Wait until AHB-Lite transfers answer OKAY, within 9 ``fabric_clk`` cycles, or 6 ``core_clk`` cycles
+   plus 7 ``fabric_clk`` cycles where that is longer, after the later of ``core_rst_n`` and
+   ``fabric_rst_n`` rises. At the clocks of the Specification, section 3.1, that is within 10
+   ``fabric_clk`` cycles. Until then every transfer answers ERROR.
 6. Load the twiddles, the rotation tables and the setup registers, and then write CTRL = 1, as the
    Interface document, section 5.5, gives.
 
@@ -543,15 +553,18 @@ No.  Limit                                                    Effect
                                                               estimates
 3    Pass-through partners must wait four ``pass_clk`` edges  a word or credit sent earlier can be lost
      after ``pass_rst_n`` rises
-4    During a reset every transfer answers ERROR, and in      the host sees ERROR on every transfer until 10
-     release 1.3 STATUS[4] does not tell which reset set it   ``fabric_clk`` cycles after the later of the
-                                                              core and fabric resets rises, and then
-                                                              STATUS[4] = 1 until it writes 1 to clear it.
-                                                              From release 1.4 STATUS[5] tells a fabric reset
-                                                              from a core reset alone (Interface, section
-                                                              5.3). After the host has cleared both bits,
-                                                              STATUS[4] = 1 with STATUS[5] = 0 shows a core
-                                                              reset alone, and STATUS[5] = 1 a fabric reset
+4    During a reset every transfer answers ERROR, and in      the host sees ERROR on every transfer until
+     release 1.3 STATUS[4] does not tell which reset set it   the queue reopens (section 6.2, step 5), which
+                                                              at the clocks of the Specification, section
+                                                              3.1, is within 10 ``fabric_clk`` cycles after
+                                                              the later of the core and fabric resets rises,
+                                                              and then STATUS[4] = 1 until it writes 1 to
+                                                              clear it. From release 1.4 STATUS[5] tells a
+                                                              fabric reset from a core reset alone
+                                                              (Interface, section 5.3). After the host has
+                                                              cleared both bits, STATUS[4] = 1 with
+                                                              STATUS[5] = 0 shows a core reset alone, and
+                                                              STATUS[5] = 1 a fabric reset
 5    Either reset clears the fabric copies of the setup       setup reads 0 and STATUS[4] reads 1 until the
      registers but not the slices' own                        host writes them, while the slices keep and
                                                               use their values. Release 1.1 has no STATUS[4]

@@ -155,8 +155,10 @@ Specification, section 5.4, gives. The corner-turn port picks its bins and place
 
 While the registered ``core_rst_n`` is 0, the slice clears its shot state, and ``ct_out_valid``,
 ``row_valid``, ``sts_busy`` and ``sts_ready`` are 0. The setup registers have no reset and keep the values
-last written. The top holds the slice reset for at least 37 cycles, because the raw core
-reset lasts at least 26.7 ns.
+last written. The top holds the slice reset for as many ``core_clk`` cycles as the raw core reset lasts, less
+at most one for its synchroniser. A core reset of the minimum length of the Specification, section 3.2,
+holds it for at least 37 cycles at the clocks of section 3.1 of that document, and for at least 6 cycles at
+any supported clock ratio.
 
 4 Streams
 =========
@@ -485,25 +487,34 @@ Reset                   While in reset                     After release
 ``core_rst_n`` alone    ``ascan_tready`` and               ``ascan_tready`` is 1 within 8 ``core_clk``
                         ``image_tvalid`` are 0, and a row  cycles after ``core_rst_n`` rises, and the first
                         in progress is cut without         accepted beat starts a packet. CTRL, STATUS[3:0]
-                        ``image_tlast`` and not            and the setup registers read 0 and STATUS[4] reads
-                        continued. Every AHB-Lite          1, while the slices keep their setup values until
-                        transfer answers ERROR. Writes in  they are written again. STATUS[5] keeps its
-                        the host queue are discarded       value. AHB-Lite transfers answer OKAY
-                                                           again within 10 ``fabric_clk`` cycles after
-                                                           ``core_rst_n`` rises
-``fabric_rst_n`` alone  Every AHB-Lite transfer answers    CTRL, STATUS[0] and the setup registers read 0 and
-                        ERROR. The core's applied enable   STATUS[4] reads 1, and so does STATUS[5],
-                        is cleared, so no new shot         while the slices keep their setup
-                        starts. A shot in flight           values until they are written again. STATUS[2]
-                        completes and its rows are sent.   and STATUS[3] keep their values. Transfers answer
-                        Packets are accepted and           OKAY within 10 ``fabric_clk`` cycles after
-                        discarded                          ``fabric_rst_n`` rises
+                        ``image_tlast`` and not            and the setup registers read 0 and STATUS[4]
+                        continued. Every AHB-Lite          reads 1, while the slices keep their setup values
+                        transfer answers ERROR. Writes in  until they are written again. STATUS[5] keeps its
+                        the host queue are discarded       value. AHB-Lite transfers answer OKAY again
+                                                           within 6 ``core_clk`` cycles plus 7
+                                                           ``fabric_clk`` cycles after ``core_rst_n`` rises
+``fabric_rst_n`` alone  Every AHB-Lite transfer answers    CTRL, STATUS[0] and the setup registers read 0
+                        ERROR. The core's applied enable   and STATUS[4] reads 1, and so does STATUS[5],
+                        is cleared within 4                while the slices keep their setup values until
+                        ``fabric_clk`` cycles plus 6       they are written again. STATUS[2] and STATUS[3]
+                        ``core_clk`` cycles after          keep their values. Transfers answer OKAY within 9
+                        ``fabric_rst_n`` falls, so no      ``fabric_clk`` cycles after ``fabric_rst_n``
+                        packet that begins later is a      rises. If CTRL[0] was 1 or a CTRL write was not
+                        shot. A shot in flight completes   yet acknowledged, the core first clears and
+                        and its rows are sent. Packets     acknowledges its enable, and the time is 27
+                        are accepted and discarded         ``core_clk`` cycles plus 3 ``fabric_clk`` cycles
+                                                           where that is longer
 ``pass_rst_n`` alone    ``pass_out_valid`` and             the stages take words and credits from the fourth
                         ``pass_in_credit`` are 0           ``pass_clk`` edge after ``pass_rst_n`` rises
-Several together        each does as above                 the host queue opens within 10 ``fabric_clk``
-                                                           cycles after the later of ``core_rst_n`` and
-                                                           ``fabric_rst_n`` rises, in either release order
+Several together        each does as above                 the host queue opens within 9 ``fabric_clk``
+                                                           cycles, or 6 ``core_clk`` cycles plus 7
+                                                           ``fabric_clk`` cycles where that is longer, after
+                                                           the later of ``core_rst_n`` and ``fabric_rst_n``
+                                                           rises, in either release order
 ======================  =================================  =================================================
+
+At the clocks of the Specification, section 3.1, each time to OKAY in the table is within 10 ``fabric_clk``
+cycles. Each count includes a metastable first stage in every synchroniser on the path.
 
 A write answered OKAY shortly before a core or fabric reset can still be in the queue when the reset
 arrives, and is then discarded. STATUS[4] reads 1 after any such reset, so the host can tell that it must

@@ -111,8 +111,9 @@ Clock           Period              Setup uncertainty  Hold uncertainty  Drives
                                                                          stages
 ==============  ==================  =================  ================  ==================================
 
-The crossings of section 10.5 need 16 ``core_clk`` cycles to last longer than two ``fabric_clk`` cycles.
-Clock ratios that do not meet this are not supported.
+The crossings of section 10.5 need 15 ``core_clk`` cycles to last longer than two ``fabric_clk`` cycles.
+Clock ratios that do not meet this are not supported. Every slower ``core_clk`` is supported, and figures
+whose paths count cycles of both clocks are given in both or name the clocks at which they hold.
 
 ``core_clk`` enters on the south edge below the middle gap, and its tree is built from the centre of the
 channel. Each slice carries its own tree, and its timing views carry that tree's insertion delay. The top
@@ -135,35 +136,47 @@ Either reset also sets STATUS[4] (reset seen), which tells the host so (Interfac
 1.4 the fabric reset also sets STATUS[5] (fabric reset seen), which the core reset leaves unchanged, so the
 host can tell a core reset alone from a fabric reset.
 
-================  ================  ====================================  ==================================
-Reset             Minimum low time  Clears                                Keeps
-================  ================  ====================================  ==================================
-``core_rst_n``    8 ``fabric_clk``  the shot state of every slice,        the setup registers and slice
-                  cycles (26.7 ns)  ``ascan_rx`` framing and its applied  index in the slices, memory
-                                    enable, ``shot_ctrl``, the crossbar,  contents, and STATUS[5]
-                                    ``row_reduce``, the image FIFO, both
-                                    sides of the host queue, the held
-                                    table half, STATUS[2] and STATUS[3],
-                                    and the fabric copies of CTRL and
-                                    the setup registers. Sets STATUS[4]
-``fabric_rst_n``  8 ``fabric_clk``  the AHB-Lite slave, the fabric        the setup registers in the slices,
-                  cycles (26.7 ns)  copies of CTRL and the setup          STATUS[2] and STATUS[3], and
-                                    registers, the held table half, both  memory contents. A shot in flight
-                                    sides of the host queue, and the      completes and its rows are sent
-                                    enable applied by ``ascan_rx``. Sets
-                                    STATUS[4] and STATUS[5]
-``pass_rst_n``    4 ``pass_clk``    the four pass-through stages, so      everything else
-                  cycles (10 ns)    valid and credit are 0
-================  ================  ====================================  ==================================
+================  ==========================  ====================================  ==================================
+Reset             Minimum low time            Clears                                Keeps
+================  ==========================  ====================================  ==================================
+``core_rst_n``    8 ``fabric_clk`` cycles     the shot state of every slice,        the setup registers and slice
+                  (26.7 ns), and at least 6   ``ascan_rx`` framing and its applied  index in the slices, memory
+                  ``core_clk`` cycles plus 4  enable, ``shot_ctrl``, the crossbar,  contents, and STATUS[5]
+                  ``fabric_clk`` cycles       ``row_reduce``, the image FIFO, both
+                                              sides of the host queue, the held
+                                              table half, STATUS[2] and STATUS[3],
+                                              and the fabric copies of CTRL and
+                                              the setup registers. Sets STATUS[4]
+``fabric_rst_n``  8 ``fabric_clk`` cycles     the AHB-Lite slave, the fabric        the setup registers in the slices,
+                  (26.7 ns), and at least 4   copies of CTRL and the setup          STATUS[2] and STATUS[3], and
+                  ``core_clk`` cycles plus 3  registers, the held table half, both  memory contents. A shot in flight
+                  ``fabric_clk`` cycles       sides of the host queue, and the      completes and its rows are sent
+                                              enable applied by ``ascan_rx``. Sets
+                                              STATUS[4] and STATUS[5]
+``pass_rst_n``    4 ``pass_clk`` cycles       the four pass-through stages, so      everything else
+                  (10 ns)                     valid and credit are 0
+================  ==========================  ====================================  ==================================
 
-The core reset is timed in ``fabric_clk`` cycles because the fabric side of the host queue must see it
-through its own synchroniser and clear its pointers before the core side leaves reset. Eight cycles cover
-both synchronisers, a metastable first stage on each side and the reset pipeline to the slices. The fabric
-reset clears the core's applied enable as well. Otherwise the core could go on starting shots while the
-fabric copy of CTRL reads 0, and setup writes would be accepted between those shots. Writes still in the
-host queue when the core or fabric reset is asserted are discarded. The core reset is also the reset of both
-stream partners, so a row cut by it is not continued. The ports' behaviour during and after each reset, and
-with several resets together, is given in the Interface document, section 7.
+The core reset must last until the fabric side of the host queue has seen it and closed the queue. Otherwise a
+transfer just after the release meets the state from before the reset, and a write answered OKAY then is
+discarded when the queue closes. The reset reaches the host interface through its synchroniser and pipeline
+within 6 ``core_clk`` cycles, and the fabric side closes the queue within 4 ``fabric_clk`` cycles after that,
+through its own synchroniser. Both counts include a metastable first stage. At the clocks of section 3.1 that
+takes 17.6 ns, within the 8 ``fabric_clk`` cycles, and the sum governs for a ``core_clk`` period above 2.22 ns
+(43.3 ns at 5 ns).
+
+The fabric reset clears the core's applied enable as well. Otherwise the core could go on starting shots while
+the fabric copy of CTRL reads 0, and setup writes would be accepted between those shots. The fabric reset must
+therefore last until the core side has seen the queue close, cleared its applied enable and lowered its alive
+flag. The fabric side closes the queue within 4 ``fabric_clk`` cycles after the fall, and the core side needs
+up to 4 ``core_clk`` cycles more. The fabric side samples the flag again no sooner than 2 ``fabric_clk``
+cycles after the release, and one ``fabric_clk`` cycle more keeps that sample clear of the flag's change.
+After a shorter reset the queue can reopen, answer OKAY and close again, and a write answered OKAY in that
+time is discarded. The sum governs for a ``core_clk`` period above 4.17 ns (30.0 ns at 5 ns).
+
+Writes still in the host queue when the core or fabric reset is asserted are discarded. The core reset is also
+the reset of both stream partners, so a row cut by it is not continued. The ports' behaviour during and after
+each reset, and with several resets together, is given in the Interface document, section 7.
 
 3.3 Modes
 ---------
@@ -943,11 +956,13 @@ Busy, framing error, table half dropped  ``core_clk``    ``fabric_clk``  levels,
 Raw resets                               reset ports     own domain      two-flop synchroniser
 =======================================  ==============  ==============  ================================
 
-Either reset closes the host queue. The fabric side lowers its open signal, and two cycles later it clears
-its pointers and copies, by which time the core side has stopped reading. The queue opens again only when
-both sides are out of reset. The core moves its acknowledge count 16 core cycles after ``ascan_rx`` echoes
-the new enable value, which is more than two fabric cycles after busy has taken in any shot that the old
-value started. The fabric side therefore never sees the acknowledge ahead of busy.
+Either reset closes the host queue. The fabric side lowers its open signal and clears its pointers and
+copies on the third ``fabric_clk`` edge after that. The core side sees the open signal fall through a
+synchroniser as deep as the one that carries the write pointer, so it stops reading before it can see the
+pointer move, at any clock ratio. The queue opens again only when both sides are out of reset. The core
+moves its acknowledge count 16 core cycles after ``ascan_rx`` echoes the new enable value, and 15 core
+cycles after its busy register has taken in any shot that the old value started. Section 3.1 makes those 15
+cycles longer than two fabric cycles, so the fabric side never sees the acknowledge ahead of busy.
 
 The core holds its alive flag at 0 throughout its reset, so the synchronised flag is the core reset as the
 fabric side sees it. STATUS[4] is set in every ``fabric_clk`` cycle in which that flag or the synchronised
@@ -1041,8 +1056,8 @@ netlist, where the revision byte comes from the tie cells of section 8.7. The A-
 in which ``ascan_tready`` is 0 in a cycle after a beat without ``ascan_tlast`` has been accepted, outside
 core reset. A crossbar assertion fails any run in which
 one receiver gets words from two senders in the same cycle. Each run loads only the tables it uses, because
-a full table load takes 24,576 host writes, about 140,000 core cycles. All runs together must finish in 40
-seconds in Verilator.
+a full table load takes 24,576 host writes, about 140,000 core cycles at the clocks of section 3.1. All runs
+together must finish in 40 seconds in Verilator.
 
 The testbench runs are listed below.
 
