@@ -118,6 +118,7 @@ test-level-checks:
 	@$(call expect_failure,host_latency,BOUND status0,$(HOST_LATENCY) +core_ps=1250 +bounds)
 	@$(call expect_failure,reset_timing,result=MISS,\
 	  $(RESET_TIMING) +core_ps=5000 +core_low_ps=26664 +fabric_low_ps=26664 +trials=32)
+	@$(call expect_failure,reset_sweep,a stated minimum failed,$(PYTHON) tests/latency/reset_sweep.py --bench false 714)
 
 .PHONY: test-level-checks
 
